@@ -1,0 +1,16 @@
+# Peony-CHAN build
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+NUM_THREADS ?= 4
+
+include $(sort $(wildcard mk/*.mk))
+
+help:
+	@echo "targets: $(sort $(HELP_TARGETS))"
+
+.PHONY: help

@@ -1,0 +1,33 @@
+// Single-port 256x16 SRAM
+
+module sram_1p_256x16 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [15:0] wdata,
+  output logic [15:0] rdata
+);
+
+  // BIST inputs are tied off and A_DLY is tied high, as the datasheet asks
+  RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (!write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        (16'hffff),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (16'd0),
+    .A_BIST_BM   (16'd0)
+  );
+
+endmodule
