@@ -30,9 +30,11 @@ Clocks and resets
      - 12.5 ns (80 MHz)
      - Asynchronous to both others
 
-The chip drives ``s_axi_aclk`` from its own divider. The block is timed on the
-assumption that the rising edges of ``s_axi_aclk`` arrive at its port within
-the skew that :doc:`integration` allows of the matching ``clk`` edges.
+The chip drives ``s_axi_aclk`` from its own divider. Each rising edge of
+``s_axi_aclk`` must arrive at its port within 0.10 ns, early or late, of the
+matching ``clk`` edge at the ``clk`` port. The block adds this offset to the
+setup and hold uncertainty of every path between ``core_clk`` and ``axi_clk``,
+and the chip must check it (see :doc:`integration`).
 
 Each clock domain has one active-low reset.
 

@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading only, in two rounds. Each
+row gives a failing case that the review worked through, its severity, the fix
+now in the specification, and the test or run that covers it. Severity is
+serious (S) or moderate (M). A bench run is named by its ``+test`` argument in
+``tb/channelizer_tb.sv``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 5 30 25
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - R1
+     - The plan kept outputs 8 to 31 of the 32-point inverse FFT. With real
+       weights the channel filter is zero-phase and reaches 4 output samples
+       either side, so an impulse at input ``192k + 8`` shows as a false echo
+       in block ``k``'s outputs 29 to 31.
+     - S
+     - Outputs 4 to 27 are kept (:doc:`interface`, "Overlap drop and
+       output").
+     - Bench ``impulse`` (an impulse in each of the last 64 samples of a
+       block, against the model) and ``tone``; model test of the
+       overlap-save property
+   * - R2
+     - A datapath clock gate that closes at the 128th bank read leaves about
+       43 samples inside the inverse FFT, and after the last block they never
+       leave.
+     - M
+     - The read-side gate stays open until the last sample has left; the
+       capture side has its own gate over the bin window.
+     - Bench ``drain`` (input stopped after one block, all 96 transfers of
+       each stream checked)
+   * - R3
+     - Each FIFO pointer was reset only by its own domain. A digitizer reset
+       with write pointer 9 and read pointer 7 shows an occupancy of 25, and
+       23 stale samples enter the next block.
+     - S
+     - Either reset clears both pointers, the far side through a
+       synchronizer. The write side writes only while the core side reports
+       itself alive, and the write pointer reaches the core one stage later
+       than the digitizer's alive flag, so a pointer jump is never read.
+     - Bench ``reset_dig`` and ``reset_core`` (each reset alone in
+       mid-traffic, first blocks after the reset against the model)
+   * - R4
+     - The partitions' reset register is a scan flop, so a 0 shifted through
+       it resets all four partitions and wipes their chains.
+     - S
+     - In ``scan_mode`` the partitions' ``rst_n`` comes from the ``rst_n``
+       port through a mux after that register.
+     - Scan shift simulation through every chain (open until scan is
+       inserted)
+   * - R5
+     - A core reset alone clears a partition with an AXI read pending, so
+       RVALID never rises. A request forwarded in the release cycle reaches a
+       partition that leaves reset one cycle later.
+     - S
+     - The slave sees ``STATUS.CORE_RESET`` from the first core cycle of the
+       reset until one cycle after the partitions leave it, and accepts no
+       core-domain access meanwhile. An access already accepted ends with
+       SLVERR and has no effect.
+     - Bench ``reset_core``
+   * - R6
+     - With asynchronous assertion, an AXI reset just before a core edge can
+       leave a weight write half cleared, so the data lands in the page in
+       use.
+     - S
+     - ``rst_n`` and ``s_axi_aresetn`` are asserted and released through
+       their synchronizers. ``dig_rst_n`` keeps asynchronous assertion behind
+       the FIFO.
+     - Bench ``reset_random`` (each related reset in each core cycle of a
+       weight write; old or new word, never the wrong page)
+   * - R7
+     - A response valid for one core cycle between two ``axi_clk`` edges is
+       never seen, and a request held for one ``axi_clk`` cycle is seen twice.
+     - M
+     - Every transfer between the two clocks is a four-phase request and
+       acknowledge.
+     - Bench ``registers`` (transfers started on both phases of ``axi_clk``,
+       each served exactly once)
+   * - R8
+     - The corridor between the keep-out and the partition column is
+       ``0.65 W - 1715`` um. A 1.4:1 outline shrunk around shorter
+       partitions puts the keep-out 18 um into them.
+     - S
+     - The die width is set from the corridor (at least 2,840 um for 130 um)
+       and spare height stays at the ends of the stack.
+     - Floorplan script refuses a corridor under 130 um
+   * - R9
+     - The stage budget used a 0.15 ns setup time, but scan flops need 0.34 ns
+       at the slow corner. The two-port SRAM read keeps only about 0.5 ns for
+       wire and skew.
+     - M
+     - Budgets restated (7.0 ns of fresh logic a stage) and every SRAM clock
+       pin held to 0.2 ns of slew.
+     - Placed timing at the aged slow corner with the SRAM read paths
+       reported in ``runs/``
+   * - R10
+     - The top's SRAMs were fed by a Metal5 grid, outside the top's grid
+       layers.
+     - M
+     - TopMetal2 straps cross each SRAM's Metal4 supply pins with stacked
+       vias, at least 12 crossings a net for the two-port macro.
+     - Grid check at sign-off and the current-density check (open until
+       routing)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 5 30 25
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - C1
+     - Only the forward FFT had a scaling and overflow rule. White noise of
+       4,000 rms with a forward shift of 4 gives bins of 4,000 rms, and 16
+       weighted bins give 16,000 rms out of an unscaled inverse FFT, so about
+       4% of outputs overflow unflagged, and a model that wraps like the RTL
+       still passes.
+     - S
+     - The inverse FFT has a one-bit shift per stage from
+       ``CONTROL.IFFT_SHIFT``, with rounding and saturation in every stage
+       and in the weighting, and a sticky ``STATUS.OVERFLOW`` per partition.
+     - Bench ``overflow`` against the model, which saturates as the
+       specification defines
+   * - C2
+     - ``s_axi_aclk`` comes from the chip's own divider. If it arrives 0.3 ns
+       late, a ``core_clk`` to ``axi_clk`` path that just meets hold fails,
+       and the chip top cannot see it in the timing abstract.
+     - S
+     - The specification bounds the offset between the two clock ports, the
+       block's SDC adds it to the uncertainty between the two clocks, and
+       :doc:`integration` asks the chip top to check it.
+     - Sign-off timing of the block with the added uncertainty
+   * - C3
+     - The datapath used core-domain copies of settings held in ``axi_clk``.
+       A core reset alone returned the copies to defaults while readback
+       showed the programmed values.
+     - M
+     - Each datapath setting has one copy, in the core domain, reset only by
+       ``rst_n``, read and written through the handshake and refused while
+       the core is in reset.
+     - Bench ``reset_core`` (settings read back after the reset)
+   * - C4
+     - An AXI reset withdrew a partition request that the partition still
+       held, and its late acknowledge answered the next access.
+     - S
+     - A target starts an access only while the request is high, so a
+       withdrawn request has no effect, and after an AXI reset the slave
+       waits until every acknowledge is low.
+     - Bench ``reset_axi``
+   * - C5
+     - A core reset could clear a partition's acknowledge after the write had
+       landed, so a completed write was reported as SLVERR, and READY could be
+       raised one cycle before the partition entered reset.
+     - S
+     - Reset warning: the partitions enter reset 4 core cycles after the slave
+       can see ``STATUS.CORE_RESET``, and targets start nothing and hold their
+       acknowledge in those cycles.
+     - Bench ``reset_core`` and ``reset_random``
+   * - C6
+     - A digitizer reset during a block read could stop the read while the FFT
+       ran on, sending a block of 100 real and 156 meaningless samples as
+       valid data.
+     - S
+     - Only the block being collected is abandoned. A block whose read has
+       begun is finished, and the buffer's write address runs on across the
+       reset so that unread samples are not overwritten.
+     - Bench ``reset_dig`` (every block sent is complete and correct)
