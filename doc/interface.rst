@@ -123,7 +123,9 @@ RTL agree bit for bit.
 ``rnd(v, n)`` adds ``2**(n-1)`` to the integer ``v`` and shifts it right
 arithmetically by ``n`` (half rounds up). ``rnd(v, 0)`` is ``v``.
 ``sat(v)`` limits ``v`` to -32768 to 32767. Each saturation that changes a
-value of a valid sample sets the overflow flag of its level.
+value of a valid sample sets the overflow flag of its level. This includes the
+inverse FFT outputs that the overlap drop later discards, and the weighted
+bins of all four channels.
 
 Twiddle factors are 16-bit. ``q(x)`` is ``floor(32768 * x + 0.5)``, limited to
 -32768 to 32767. A complex product of a sample ``a`` and a twiddle ``w`` is
@@ -191,7 +193,9 @@ indices 16 to 31 hold the bins below it.
 The inverse FFT is a radix-2 decimation-in-time pipeline on the inputs in
 bit-reversed order, ``z[t] = Y[(bitrev5(t) + 16) mod 32]``. Stage ``s``
 (1 to 5) has the one-bit shift ``h[s]`` from bit ``s - 1`` of the partition's
-``CONTROL.IFFT_SHIFT``, held for a block from its first bin. For every pair of
+``CONTROL.IFFT_SHIFT``. The value in use for a block is the one held when the
+block's first bin is read from the transpose bank, the same point where the
+page changes. For every pair of
 positions ``t`` and ``u = t + 2**(s-1)`` in the same group of ``2**s``, with
 ``i = t mod 2**(s-1)``:
 

@@ -59,6 +59,12 @@ centre. Circular and linear convolution agree for outputs 4 to 27 only, and
 the 24 samples kept per block cover exactly the 192 new input samples, since
 ``16 x 24 = 384 = 2 x 192``.
 
+The outputs kept equal linear filtering of the input only if the channel's
+impulse response fits within those 32 input samples either side. That is a
+property of the prototype response that you load as weights: a tapered
+response (Blackman-Harris, for example) keeps the part beyond that span about
+88 dB down, while a brick-wall passband does not.
+
 Throughput
 ----------
 

@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+"""Channelizer test vector generator"""
+
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import channelizer_model as model  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES_DIR = ROOT / "tests" / "cases"
+
+# Blackman-Harris terms for the compact test kernel
+BLACKMAN_HARRIS = (0.35875, 0.48829, 0.14128, 0.01168)
+
+
+def sample_count(blocks):
+    return model.BLOCK_STEP * blocks + model.FFT_POINTS - model.BLOCK_STEP
+
+
+def noise(rng, count, rms):
+    # Sum four uniform integers so that the stream is exact on every platform.
+    half_range = int(round(rms * math.sqrt(3) / 2))
+    terms = rng.randint(-half_range, half_range + 1, size=(4, count, 2))
+    return terms.sum(axis=0).astype(np.int64)
+
+
+def tones(count, components):
+    samples = np.zeros((count, 2), dtype=np.int64)
+    for n in range(count):
+        re = 0.0
+        im = 0.0
+        for frequency_bin, amplitude, phase in components:
+            angle = 2 * math.pi * frequency_bin * n / model.FFT_POINTS + phase
+            re += amplitude * math.cos(angle)
+            im += amplitude * math.sin(angle)
+        samples[n] = (math.floor(re + 0.5), math.floor(im + 0.5))
+    return samples
+
+
+def random_weights(rng, low=-32768, high=32767):
+    return rng.randint(low, high + 1, size=(model.PARTITIONS, model.WEIGHT_WORDS)).astype(np.int64)
+
+
+def channel_weight_set(response):
+    """Repeat one 32-bin response for all four channels of a page."""
+    return np.tile(np.asarray(response, dtype=np.int64), model.CHANNELS_PER_PARTITION)
+
+
+def flat_passband():
+    # Roll off as cosine squared through 0.5 at the channel edge, so that neighbours add to one.
+    response = []
+    for j in range(model.CHANNEL_BINS):
+        offset = abs(j - 16)
+        if offset <= 4:
+            gain = 1.0
+        elif offset < 12:
+            gain = math.cos(math.pi * (offset - 4) / 16) ** 2
+        else:
+            gain = 0.0
+        response.append(math.floor(16384 * gain + 0.5))
+    return response
+
+
+def compact_kernel():
+    # Taper with Blackman-Harris to keep the channel kernel within 32 input samples of its centre.
+    response = []
+    for j in range(model.CHANNEL_BINS):
+        angle = 2 * math.pi * (j - 16) / model.CHANNEL_BINS
+        gain = sum(a * math.cos(k * angle) for k, a in enumerate(BLACKMAN_HARRIS))
+        response.append(math.floor(16384 * gain + 0.5))
+    return response
+
+
+def weights_with_page0(rng, response):
+    weights = random_weights(rng)
+    weights[:, :128] = channel_weight_set(response)
+    return weights
+
+
+def case_random():
+    rng = np.random.RandomState(101)
+    samples = noise(rng, sample_count(6), 4000)
+    weights = random_weights(rng)
+    return samples, weights, [model.BlockSettings()] * 6
+
+
+def case_tone():
+    components = [
+        (16, 5000, 0.3),
+        (80, 3000, 1.1),
+        (208, 4000, 2.0),
+        (40, 3500, 0.7),
+        (168, 2500, 4.0),
+        (248, 4000, 5.5),
+    ]
+    samples = tones(sample_count(6), components)
+    weights = weights_with_page0(np.random.RandomState(102), flat_passband())
+    return samples, weights, [model.BlockSettings()] * 6
+
+
+def case_impulse():
+    blocks = 65
+    samples = np.zeros((sample_count(blocks), 2), dtype=np.int64)
+    for k in range(64):
+        samples[model.BLOCK_STEP * k + model.BLOCK_STEP + k] = (24000, -18000)
+    weights = weights_with_page0(np.random.RandomState(103), compact_kernel())
+    return samples, weights, [model.BlockSettings()] * blocks
+
+
+def case_overflow():
+    blocks = 4
+    rng = np.random.RandomState(104)
+
+    # Place a tone between bins 120 and 121, near the edge of channels 7 and 8
+    samples = tones(sample_count(blocks), [(120.5, 30000, 0.0)])
+
+    # Saturate partition 1 in weighting and partition 2 in its inverse FFT, and keep 0 and 3 clean
+    weights = random_weights(rng, -8192, 8192)
+    weights[1, :] = -32768
+    weights[2, :] = 26214
+    ifft_shift = (0x1F, 0x00, 0x00, 0x1F)
+    settings = [model.BlockSettings(0xFF, ifft_shift) for _ in range(blocks)]
+    settings[1] = model.BlockSettings(0x00, ifft_shift)
+    return samples, weights, settings
+
+
+def case_settings():
+    rng = np.random.RandomState(105)
+    samples = noise(rng, sample_count(6), 3000)
+    weights = random_weights(rng)
+    before = model.BlockSettings()
+    after = model.BlockSettings(0xFE, (0x01, 0x06, 0x11, 0x1F), (0, 1, 0, 1))
+    return samples, weights, [before] * 3 + [after] * 3
+
+
+def case_workload():
+    rng = np.random.RandomState(106)
+    samples = noise(rng, sample_count(24), 4000)
+    weights = random_weights(rng)
+    return samples, weights, [model.BlockSettings()] * 24
+
+
+CASES = {
+    "random": case_random,
+    "tone": case_tone,
+    "impulse": case_impulse,
+    "overflow": case_overflow,
+    "settings": case_settings,
+    "workload": case_workload,
+}
+
+
+def settings_word(setting):
+    fields = [setting.fft_shift, *setting.ifft_shift, *setting.page]
+    word = 0
+    for value in fields:
+        word = (word << 8) | (value & 0xFF)
+    return word
+
+
+def write_lines(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def write_case(folder, samples, weights, settings):
+    block_flags = []
+    streams, flags = model.run(samples, weights, settings, block_flags)
+    blocks = model.block_count(len(samples))
+    folder.mkdir(parents=True, exist_ok=True)
+
+    write_lines(folder / "samples.hex", [model.pack(s) for s in samples], 8)
+    write_lines(folder / "weights.hex", [int(w) & 0xFFFF for w in weights.reshape(-1)], 4)
+    write_lines(folder / "settings.hex", [settings_word(s) for s in settings[:blocks]], 18)
+    for partition, transfers in enumerate(streams):
+        words = [(t.tlast << 36) | (t.tid << 32) | t.tdata for t in transfers]
+        write_lines(folder / f"expect_p{partition}.hex", words, 10)
+    write_lines(folder / "counts.hex", [len(samples), blocks, len(streams[0]), flags], 8)
+    return blocks, flags, block_flags
+
+
+README = """\
+Test vectors
+============
+
+The files in these folders are generated by model/gen_cases.py from the
+reference model and must not be edited by hand. Run ``make cases`` to
+regenerate them and to check that they match the committed copies.
+
+Each folder holds one case. ``samples.hex`` has one input sample a line as
+``{Q, I}`` (8 hex digits) in the order they are sent. ``weights.hex`` has 1024
+lines of 4 hex digits, where line ``256 * p + i`` is ``WEIGHT[i]`` of partition
+``p``. ``settings.hex`` has one line of 18 hex digits a block with the bytes
+FFT shift, inverse FFT shift of partitions 0 to 3 and page of partitions 0 to 3,
+from the most significant byte down. ``expect_p0.hex`` to ``expect_p3.hex``
+hold the transfers of each stream in order as ``{tlast, tid, tdata}`` in 10 hex
+digits (tlast in bit 36, tid in bits 35:32). ``counts.hex`` holds the number of
+samples, of blocks and of transfers per stream, and the final overflow flags
+(bit 0 the forward FFT, bit 1 + p partition p), one value a line.
+"""
+
+
+def main():
+    selected = sys.argv[1:] or list(CASES)
+    for name in selected:
+        samples, weights, settings = CASES[name]()
+        blocks, flags, block_flags = write_case(CASES_DIR / name, samples, weights, settings)
+        flagged = " ".join(f"{k}:{f:02x}" for k, f in enumerate(block_flags) if f)
+        print(f"{name}: {len(samples)} samples, {blocks} blocks, flags {flags:02x} {flagged}".rstrip())
+    (CASES_DIR / "README.rst").write_text(README)
+    print(f"wrote {len(selected)} cases to {CASES_DIR.relative_to(ROOT)}")
+
+
+if __name__ == "__main__":
+    main()
