@@ -1,0 +1,30 @@
+# Channelizer top
+
+export DESIGN_NAME = channelizer
+export DESIGN_NICKNAME = channelizer
+MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# Partition views
+PARTITION_VIEWS = $(PROJECT)/build/flow/abstract/channel_group
+BLOCK_SLOW_VIEWS = $(PARTITION_VIEWS)/channel_group_slow_1p08V_125C_aged.lib
+BLOCK_FAST_VIEWS = $(PARTITION_VIEWS)/channel_group_fast_1p32V_m40C.lib
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export TYP_LIB_FILES += $(PARTITION_VIEWS)/channel_group_typ_1p20V_25C.lib
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/channel_group.lef
+
+# Sources
+# The partition comes from its views, so its RTL is left out.
+export VERILOG_FILES = $(PROJECT)/rtl/fft/fft_twiddles.sv \
+                       $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) \
+                       $(filter-out %/fft_twiddles.sv %/inverse_fft.sv,$(sort $(wildcard $(PROJECT)/rtl/fft/*.sv))) \
+                       $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT)/flow/constraints/channelizer.sdc
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+
+# The largest inferred memories are the forward FFT's 256 x 32 and 64 x 32
+# twiddle tables, which are constant and map to logic, not flops.
+export SYNTH_MEMORY_MAX_BITS = 8192

@@ -1,0 +1,61 @@
+# Channelizer, scan shift mode
+
+# Shift clocks
+create_clock -name core_clk -period 40.0 [get_ports clk]
+create_clock -name axi_clk -period 40.0 [get_ports s_axi_aclk]
+create_clock -name dig_clk -period 40.0 [get_ports dig_clk]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test mode on
+# Shift holds scan_mode and scan_en high, which opens every clock gate and
+# takes every reset straight from its port.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Transition limits
+set_max_transition 1.2 [current_design]
+set_max_transition -clock_path 0.6 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Digitizer crossings
+# The tester drives dig_clk apart from the other two clocks, and no chain mixes
+# domains, so the functional crossings stay bounded as in functional mode.
+set_max_delay 8.5106 -ignore_clock_latency -from [get_clocks dig_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks dig_clk] -to [get_clocks core_clk]
+# The read pointer and the core side's alive flag cross back the same way.
+set_max_delay 8.5106 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dig_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dig_clk]
+
+# Every port at a quarter of the shift period
+set digitizer [at_mean_arrival dig_clk]
+set digitizer_ports [get_ports {dig_rst_n dig_valid dig_i[*] dig_q[*]}]
+set_input_delay {*}$digitizer -max 10.0 $digitizer_ports
+set_input_delay {*}$digitizer -min 0.0 $digitizer_ports
+
+set axi [at_mean_arrival axi_clk]
+set axi_inputs [get_ports {s_axi_aresetn s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay {*}$axi -max 10.0 $axi_inputs
+set_input_delay {*}$axi -min 0.0 $axi_inputs
+set_output_delay {*}$axi -max 10.0 $axi_outputs
+set_output_delay {*}$axi -min 0.0 $axi_outputs
+
+set core [at_mean_arrival core_clk]
+set core_inputs [get_ports {rst_n scan_en scan_mode scan_in[*]}]
+set core_outputs [get_ports {m_axis*_tvalid m_axis*_tdata[*] m_axis*_tlast m_axis*_tid[*] scan_out[*]}]
+set_input_delay {*}$core -max 10.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 10.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs

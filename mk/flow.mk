@@ -1,0 +1,86 @@
+# Long-life views and physical flow
+
+FLOW_CORES ?= 8
+FLOW_WORK = $(BUILD)/flow
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+LONGLIFE_STAMP = $(BUILD)/longlife/stamp.json
+FLOW_LEVELS = channel_group channelizer
+ABSTRACT = $(FLOW_WORK)/abstract/channel_group
+
+# Long-life views
+# The script itself skips the work while the hashes in its stamp still match.
+longlife:
+	cd $(ROOT) && python3 scripts/longlife.py --out $(BUILD)/longlife
+
+$(LONGLIFE_STAMP): longlife
+
+longlife-test:
+	cd $(ROOT) && python3 tests/longlife_refusal.py
+
+# Content stamps
+# Each stamp is rewritten only when the hash of its inputs changes, so make's
+# dates follow content. A level's config.mk is cut at its section headings so
+# that a placement setting does not restart synthesis.
+STAMP = $(ROOT)/flow/scripts/content_stamp.sh
+
+CHANNEL_GROUP_RTL = $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/fft/*.sv $(ROOT)/rtl/group/*.sv)
+CHANNELIZER_RTL = $(CHANNEL_GROUP_RTL) $(wildcard $(ROOT)/rtl/top/*.sv)
+FLOOR_SCRIPTS = $(ROOT)/flow/scripts/make_tracks.tcl $(ROOT)/flow/scripts/fastroute.tcl $(ROOT)/flow/scripts/scan_replace.tcl
+
+define level_rules
+$(FLOW_STAMPS)/$(1).synth.hash: FORCE $(LONGLIFE_STAMP)
+	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk "" Floorplan \
+	  $(2) $(ROOT)/flow/constraints/$(1).sdc $(ROOT)/flow/common.mk $(LONGLIFE_STAMP)
+
+$(FLOW_STAMPS)/$(1).floorplan.hash: FORCE
+	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Floorplan Placement \
+	  $(FLOOR_SCRIPTS) $(wildcard $(ROOT)/flow/scripts/$(1)_*.tcl)
+
+$(FLOW_STAMPS)/$(1).place.hash: FORCE
+	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Placement "" $(ROOT)/flow/scripts/report_placed.tcl
+
+$(FLOW_STAMPS)/$(1).synth: $(FLOW_STAMPS)/$(1).synth.hash $(3)
+	$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-yosys-canonicalize do-yosys do-1_synth
+	$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-synth-report
+	touch $$@
+
+$(FLOW_STAMPS)/$(1).floorplan: $(FLOW_STAMPS)/$(1).synth $(FLOW_STAMPS)/$(1).floorplan.hash
+	$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-floorplan
+	touch $$@
+
+$(FLOW_STAMPS)/$(1).place: $(FLOW_STAMPS)/$(1).floorplan $(FLOW_STAMPS)/$(1).place.hash
+	$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-place
+	$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk RUN_SCRIPT=$(ROOT)/flow/scripts/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=3_place_timing run
+	touch $$@
+
+synth-$(1): $(LONGLIFE_STAMP) $(FLOW_STAMPS)/$(1).synth
+floorplan-$(1): $(LONGLIFE_STAMP) $(FLOW_STAMPS)/$(1).floorplan
+place-$(1): $(LONGLIFE_STAMP) $(FLOW_STAMPS)/$(1).place
+
+HELP_TARGETS += synth-$(1) floorplan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+endef
+
+$(eval $(call level_rules,channel_group,$(CHANNEL_GROUP_RTL),))
+$(eval $(call level_rules,channelizer,$(CHANNELIZER_RTL),$(ABSTRACT)/stamp))
+
+# Partition views for the top
+# Each corner's Liberty is written in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output.
+$(ABSTRACT)/stamp: $(FLOW_STAMPS)/channel_group.place $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/flow/constraints/channel_group.sdc
+	@mkdir -p $(ABSTRACT)
+	for corner in slow_1p08V_125C_aged fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C_aged; do \
+	  $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/channel_group/config.mk RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEW_DIR=$(ABSTRACT) run || exit 1; \
+	done
+	touch $@
+
+abstract-channel_group: $(ABSTRACT)/stamp
+
+HELP_TARGETS += longlife longlife-test abstract-channel_group
+
+FORCE:
+
+.PHONY: longlife longlife-test abstract-channel_group FORCE
