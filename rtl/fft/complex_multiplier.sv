@@ -12,29 +12,20 @@ module complex_multiplier (
 
   logic signed [15:0] sample_re;
   logic signed [15:0] sample_im;
-  logic signed [23:0] twiddle_re_high;
-  logic signed [23:0] twiddle_re_low;
-  logic signed [23:0] twiddle_im_high;
-  logic signed [23:0] twiddle_im_low;
+  logic signed [15:0] twiddle_re;
+  logic signed [15:0] twiddle_im;
+  logic signed [16:0] sample_sum;
+  logic signed [16:0] twiddle_sum;
+  logic signed [16:0] twiddle_difference;
 
-  logic signed [23:0] partial_rr_high;
-  logic signed [23:0] partial_rr_low;
-  logic signed [23:0] partial_ii_high;
-  logic signed [23:0] partial_ii_low;
-  logic signed [23:0] partial_ri_high;
-  logic signed [23:0] partial_ri_low;
-  logic signed [23:0] partial_ir_high;
-  logic signed [23:0] partial_ir_low;
-
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
+  logic signed [32:0] shared_term;
+  logic signed [32:0] real_term;
+  logic signed [32:0] imaginary_term;
 
   logic signed [32:0] sum_re;
   logic signed [32:0] sum_im;
-  logic signed [32:0] scaled_re;
-  logic signed [32:0] scaled_im;
+  logic signed [17:0] scaled_re;
+  logic signed [17:0] scaled_im;
   logic        [15:0] result_re;
   logic        [15:0] result_im;
   logic               clipped_re;
@@ -42,44 +33,58 @@ module complex_multiplier (
 
   assign sample_re = sample[15:0];
   assign sample_im = sample[31:16];
+  assign twiddle_re = twiddle[15:0];
+  assign twiddle_im = twiddle[31:16];
 
-  // Split each twiddle part into a signed high byte and an unsigned low byte
-  assign twiddle_re_high = 24'(signed'(twiddle[15:8]));
-  assign twiddle_re_low = {16'd0, twiddle[7:0]};
-  assign twiddle_im_high = 24'(signed'(twiddle[31:24]));
-  assign twiddle_im_low = {16'd0, twiddle[23:16]};
+  // Form the pre-adder sums
+  assign sample_sum = 17'(sample_re) + 17'(sample_im);
+  assign twiddle_sum = 17'(twiddle_re) + 17'(twiddle_im);
+  assign twiddle_difference = 17'(twiddle_im) - 17'(twiddle_re);
 
-  // Form partial products
-  always_ff @(posedge clk) begin
-    partial_rr_high <= 24'(sample_re) * twiddle_re_high;
-    partial_rr_low <= 24'(sample_re) * twiddle_re_low;
-    partial_ii_high <= 24'(sample_im) * twiddle_im_high;
-    partial_ii_low <= 24'(sample_im) * twiddle_im_low;
-    partial_ri_high <= 24'(sample_re) * twiddle_im_high;
-    partial_ri_low <= 24'(sample_re) * twiddle_im_low;
-    partial_ir_high <= 24'(sample_im) * twiddle_re_high;
-    partial_ir_low <= 24'(sample_im) * twiddle_re_low;
-  end
+  // Multiply three times instead of four
+  // The shared term w.re*(a.re + a.im) minus a.im*(w.re + w.im), and plus a.re*(w.im - w.re), gives
+  // exactly the two 33-bit sums of the four-product form, so rounding and saturation are unchanged.
+  pipelined_multiplier #(
+    .A_WIDTH (17),
+    .B_WIDTH (16)
+  ) u_shared (
+    .clk     (clk),
+    .a       (sample_sum),
+    .b       (twiddle_re),
+    .product (shared_term)
+  );
 
-  // Add partial products
-  always_ff @(posedge clk) begin
-    product_rr <= (32'(partial_rr_high) <<< 8) + 32'(partial_rr_low);
-    product_ii <= (32'(partial_ii_high) <<< 8) + 32'(partial_ii_low);
-    product_ri <= (32'(partial_ri_high) <<< 8) + 32'(partial_ri_low);
-    product_ir <= (32'(partial_ir_high) <<< 8) + 32'(partial_ir_low);
-  end
+  pipelined_multiplier #(
+    .A_WIDTH (17),
+    .B_WIDTH (16)
+  ) u_real (
+    .clk     (clk),
+    .a       (twiddle_sum),
+    .b       (sample_im),
+    .product (real_term)
+  );
+
+  pipelined_multiplier #(
+    .A_WIDTH (17),
+    .B_WIDTH (16)
+  ) u_imaginary (
+    .clk     (clk),
+    .a       (twiddle_difference),
+    .b       (sample_re),
+    .product (imaginary_term)
+  );
 
   // Combine, round and saturate
   always_comb begin
-    sum_re = 33'(product_rr) - 33'(product_ii) + HALF;
-    sum_im = 33'(product_ri) + 33'(product_ir) + HALF;
-    scaled_re = sum_re >>> 15;
-    scaled_im = sum_im >>> 15;
+    sum_re = shared_term - real_term + HALF;
+    sum_im = shared_term + imaginary_term + HALF;
+    scaled_re = 18'(sum_re >>> 15);
+    scaled_im = 18'(sum_im >>> 15);
 
     clipped_re = 1'b1;
-    if (scaled_re > 33'sd32767) begin
+    if (scaled_re > 18'sd32767) begin
       result_re = 16'h7fff;
-    end else if (scaled_re < -33'sd32768) begin
+    end else if (scaled_re < -18'sd32768) begin
       result_re = 16'h8000;
     end else begin
       result_re = scaled_re[15:0];
@@ -87,9 +92,9 @@ module complex_multiplier (
     end
 
     clipped_im = 1'b1;
-    if (scaled_im > 33'sd32767) begin
+    if (scaled_im > 18'sd32767) begin
       result_im = 16'h7fff;
-    end else if (scaled_im < -33'sd32768) begin
+    end else if (scaled_im < -18'sd32768) begin
       result_im = 16'h8000;
     end else begin
       result_im = scaled_im[15:0];
@@ -97,6 +102,7 @@ module complex_multiplier (
     end
   end
 
+  // Register the result
   always_ff @(posedge clk) begin
     product <= {result_im, result_re};
     saturated <= clipped_re | clipped_im;
