@@ -22,8 +22,6 @@ module bin_weighting (
   logic        sum_first;
   logic [1:0]  sum_channel;
   logic signed [15:0] component [2];
-  logic signed [24:0] partial_low [2];
-  logic signed [23:0] partial_high [2];
   logic signed [31:0] product [2];
   logic signed [31:0] rounded_sum [2];
   logic signed [17:0] rounded [2];
@@ -59,16 +57,16 @@ module bin_weighting (
 
   for (genvar part = 0; part < 2; part++) begin : g_part
 
-    // Split the weight into a signed high byte and an unsigned low byte
-    always_ff @(posedge clk) begin
-      partial_low[part] <= component[part] * $signed({1'b0, weight[7:0]});
-      partial_high[part] <= component[part] * $signed(weight[15:8]);
-    end
-
-    // Add the partial products
-    always_ff @(posedge clk) begin
-      product[part] <= {partial_high[part], 8'd0} + {{7{partial_low[part][24]}}, partial_low[part]};
-    end
+    // Multiply by the weight
+    pipelined_multiplier #(
+      .A_WIDTH (16),
+      .B_WIDTH (16)
+    ) u_multiplier (
+      .clk     (clk),
+      .a       (component[part]),
+      .b       (weight),
+      .product (product[part])
+    );
 
     // Round by 14 bits and saturate
     assign rounded_sum[part] = product[part] + 32'sd8192;
