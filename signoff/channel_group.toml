@@ -1,0 +1,53 @@
+include = "signoff/channel_group.limits.toml"
+design = "designs/channel_group.json"
+
+# Corners and macro views come from the long-life set-up in build/longlife.
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/longlife/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/longlife/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "slow_1p08V_125C_aged"
+lib = "build/longlife/lib/sg13g2_stdcell_slow_1p08V_125C_aged.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/longlife/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C_aged"
+lib = "build/longlife/lib/sg13g2_stdcell_fast_1p32V_m40C_aged.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+[macro.lib]
+typ_1p20V_25C = "build/longlife/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib"
+slow_1p08V_125C = "build/longlife/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"
+slow_1p08V_125C_aged = "build/longlife/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C_aged.lib"
+fast_1p32V_m40C = "build/longlife/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C.lib"
+fast_1p32V_m40C_aged = "build/longlife/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m40C_aged.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+[macro.lib]
+typ_1p20V_25C = "build/longlife/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib"
+slow_1p08V_125C = "build/longlife/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib"
+slow_1p08V_125C_aged = "build/longlife/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C_aged.lib"
+fast_1p32V_m40C = "build/longlife/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C.lib"
+fast_1p32V_m40C_aged = "build/longlife/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib"
+
+# The top's overlap buffer is in the bench only, so it needs its model alone.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+# The workload ends with blocks sent at 100 MHz to measure the FFT's block
+# time, so its activity is taken only up to that point.
+[power]
+workload = "test=workload"
+to_ns = "burst_start_ns"
