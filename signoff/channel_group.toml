@@ -51,3 +51,59 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32
 [power]
 workload = "test=workload"
 to_ns = "burst_start_ns"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/channel_group.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/channel_group_shift.sdc"]
+
+# Partition port budgets
+# The top spends the rest of each cycle between its hub, request and reset
+# registers and these pins, and between the stream pins and its own east edge.
+[[timing.port]]
+name = ["bin_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "cfg_hold", "group_id*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+load_ff = 15
+
+[[timing.port]]
+name = ["m_axis*"]
+modes = ["func"]
+output_ns = [0.0, 4.2]
+load_ff = 15
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = ["clk"]
+modes = ["func"]
+driver = "sg13g2_buf_4"

@@ -49,8 +49,31 @@ slow_1p08V_125C_aged = "build/longlife/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_
 fast_1p32V_m40C = "build/longlife/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C.lib"
 fast_1p32V_m40C_aged = "build/longlife/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m40C_aged.lib"
 
+# Core reset port
+# The chip drives rst_n from a register on clk; half a period is left to it,
+# and the two-flop synchronizer behind the pin takes it either way.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.2553]
+driver = "sg13g2_buf_4"
+
+# Hardened partition
+# Its layout views come from the partition's own run once it is routed; until
+# then the early check takes its ports from the RTL.
+[[macro]]
+name = "channel_group"
+
 # The workload ends with blocks sent at 100 MHz to measure the FFT's block
 # time, so its activity is taken only up to that point.
 [power]
 workload = "test=workload"
 to_ns = "burst_start_ns"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/channelizer.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/channelizer_shift.sdc"]

@@ -1,0 +1,50 @@
+# Continuous integration
+
+CI_OUT = $(BUILD)/ci
+CI_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/channel_group/base
+CI_GATE = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/channel_group/config.mk \
+	RUN_SCRIPT=$(ROOT)/flow/scripts/ci_checks.tcl CHECK_STAGE=3_3_place_gp
+
+# Check the placed partition against its constraints
+# The log is read too, because a constraint that matches nothing only warns.
+define placement_gate
+	@mkdir -p $(CI_OUT)
+	$(CI_GATE) RUN_LOG_NAME_STEM=ci_checks_$(1) CHECK_SDC=$(2) run > $(CI_OUT)/gate_$(1).log 2>&1; \
+	status=$$?; \
+	warnings=$$(sed -n '/^check: reading/,/^check: check_setup/p' $(CI_OUT)/gate_$(1).log | grep -c 'WARNING STA'); \
+	grep -E '^check:|WARNING STA' $(CI_OUT)/gate_$(1).log; \
+	if [ $$status -ne 0 ] || [ $$warnings -ne 0 ]; then echo "gate $(1): FAIL"; exit 1; fi; \
+	echo "gate $(1): PASS"
+endef
+
+ci-gate: place-channel_group
+	$(call placement_gate,committed,$(ROOT)/flow/constraints/channel_group.sdc)
+
+# Show that the gate fails on faulty constraints
+ci-gate-faults: place-channel_group
+	@for fault in unmatched unconstrained; do \
+	  if $(MAKE) --no-print-directory ci-gate-one CI_FAULT=$$fault > $(CI_OUT)/fault_$$fault.txt 2>&1; then \
+	    echo "gate fault $$fault: not caught"; exit 1; \
+	  else \
+	    echo "gate fault $$fault: caught"; \
+	  fi; \
+	done
+
+ci-gate-one:
+	$(call placement_gate,$(CI_FAULT),$(ROOT)/tests/cases/ci_checks/$(CI_FAULT).sdc)
+
+# Sign-off groups that need only the sources
+ci-function:
+	cd $(ROOT) && signoff run signoff/channel_group.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff_channel_group
+	cd $(ROOT) && signoff run signoff/channelizer.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff_channelizer
+
+# Early constraint checks on every level
+ci-early: place-channel_group synth-channelizer
+	cd $(ROOT) && signoff run signoff/channel_group.toml --early $(CI_RESULTS)/3_place.odb -j $(NUM_THREADS) --out $(CI_OUT)/early_channel_group
+	cd $(ROOT) && signoff run signoff/channelizer.toml --early $(FLOW_WORK)/results/ihp-sg13g2/channelizer/base/1_2_yosys.v -j $(NUM_THREADS) --out $(CI_OUT)/early_channelizer
+
+ci: model-test cases longlife longlife-test ci-function ci-gate ci-gate-faults ci-early
+	@echo "ci: every step passed"
+
+HELP_TARGETS += ci ci-gate ci-gate-faults ci-function ci-early
+.PHONY: ci ci-gate ci-gate-faults ci-gate-one ci-function ci-early

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each run that decided something has a record on its own page. Timing is at the
+aged slow corner (``slow_1p08V_125C_aged``) with 5% OCV and 0.26 ns setup
+uncertainty, on placed estimates (no extracted parasitics) unless a record
+says otherwise. Hold before the clock tree is taken with ideal clocks and is
+not yet a figure to close on. Area is that of cells and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL commit
+     - Stage reached
+     - Cells (synthesis)
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`channel_group_place_1`
+     - ``channel_group``
+     - 0641208
+     - detailed placement
+     - 37,189
+     - 0.00 (worst +0.66)
+     - 0.00
+     - -0.63 (ideal clocks)
+     - not routed
+     - not run
+     - 681,617
+   * - :doc:`channel_group_place_2`
+     - ``channel_group``
+     - 063068c
+     - detailed placement
+     - 27,354
+     - 0.00 (worst +1.09)
+     - 0.00
+     - -0.63 (ideal clocks)
+     - not routed
+     - not run
+     - 595,065
