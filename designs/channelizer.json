@@ -26,7 +26,7 @@
   "spec": "doc/interface.rst",
   "model": "model/channelizer_model.py",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
-             "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+             "RM_IHPSG13_1P_256x16_c2_bm_bist", "channel_group"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/channelizer/config.mk", "sdc": ["flow/constraints/channelizer.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
