@@ -1,14 +1,16 @@
 # Placement gate checks
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(CHECK_STAGE).odb 1_synth.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
 set failures 0
 
-# Read the committed constraints again
+# Read the committed constraints alone
 # Every warning from this read counts, because a constraint that matches
 # nothing only warns.
 puts "check: reading $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Report unconstrained endpoints and clocking problems
 set setup_report [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
