@@ -1587,6 +1587,10 @@ module channelizer_tb;
     note("every target written and read back");
   endtask
 
+  // A partition reads 128 weights a block and blocks start at least 256 clk
+  // cycles apart, so a WEIGHT write that waits longer has missed its free cycle.
+  localparam int WEIGHT_WAIT_LIMIT = 256;
+
   // WEIGHT accesses on the unused page while the datapath reads the weights.
   task automatic weight_access_during_traffic();
     int latency;
@@ -1617,6 +1621,9 @@ module channelizer_tb;
         if (status != AXI_DONE || response != RESP_OKAY) begin
           fail($sformatf("WEIGHT write during traffic: status %0d response %s", status,
                          response_text(response)));
+        end else if (latency > WEIGHT_WAIT_LIMIT) begin
+          fail($sformatf("WEIGHT write to partition %0d during block %0d took %0d clk cycles, limit %0d",
+                         group, block, latency, WEIGHT_WAIT_LIMIT));
         end
         bus_access(1'b0, weight_address(group, index), 32'd0, data, response, status);
         bus_release();
@@ -1848,6 +1855,69 @@ module channelizer_tb;
     start_stream(MAX_SAMPLES);
   endtask
 
+  // Pulse rst_n while every partition clips in its weighting and inverse FFT,
+  // then check that no flag and no transfer survive the reset. A bin clips at
+  // a weight of -2.0 only above half scale, so the reset is repeated at
+  // several points of the weight reads.
+  task automatic core_reset_while_clipping();
+    int fed;
+    int spurious;
+    longint start;
+    int delays [4] = '{0, 7, 19, 30};
+
+    // load -2.0 on page 1
+    for (int group = 0; group < STREAMS; group++) begin
+      for (int index = 128; index < 256; index++) begin
+        reg_write(weight_address(group, index), 32'h0000_8000);
+      end
+    end
+    check_data = 1'b0;
+
+    foreach (delays[i]) begin
+      // select page 1 with all shifts off
+      for (int group = 0; group < STREAMS; group++) begin
+        reg_write(control_address(group), 32'h100);
+      end
+      reg_write(ADDR_FFT_CONTROL, 32'h0);
+      start_stream(MAX_SAMPLES);
+
+      // reset inside the weight reads of the first block
+      start = core_cycle;
+      while (!stream_valid[0]) begin
+        @(negedge clk);
+        if (core_cycle - start > 4 * BLOCK_LENGTH * 2) begin
+          fail("no output from the clipping block");
+          break;
+        end
+      end
+      repeat (delays[i]) @(negedge clk);
+      core_reset_pulse(16, fed);
+
+      // count transfers while no samples arrive
+      spurious = 0;
+      repeat (400) begin
+        @(negedge clk);
+        for (int p = 0; p < STREAMS; p++) begin
+          if (stream_valid[p]) begin
+            spurious++;
+          end
+        end
+      end
+      if (spurious != 0) begin
+        fail($sformatf("%0d transfers after rst_n with no samples sent", spurious));
+      end
+
+      wait_core_ready();
+      reg_expect(ADDR_FFT_STATUS, 32'h1, 32'h0, "FFT_STATUS after rst_n while clipping");
+      for (int group = 0; group < STREAMS; group++) begin
+        reg_expect(group_status_address(group), 32'h1_0301, {22'd0, 2'(group), 8'd0},
+                   $sformatf("partition %0d STATUS after rst_n while clipping", group));
+      end
+      note($sformatf("rst_n %0d cycles after the first clipped output left no flag and no transfer",
+                     delays[i]));
+    end
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     begin_case("random", MAX_SAMPLES, 0);
@@ -1875,6 +1945,8 @@ module channelizer_tb;
 
     wait_streams_done(600);
     check_flags(flags_expected, "at the end");
+
+    core_reset_while_clipping();
   endtask
 
   // AXI reset
