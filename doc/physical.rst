@@ -129,29 +129,37 @@ Partition floorplan
 -------------------
 
 The partition is a strip 1,600 um wide, with its core inset by 10 sites at the
-sides and one row at the top and bottom. Its height is set from the first
-synthesis at 54% utilization, counting the scan flops and tie cells that
-the floorplan step adds.
+sides and one row at the top and bottom. Its height is set from the synthesis
+of the current RTL at 54% utilization, counting the scan flops and tie cells
+that the floorplan step adds. Each scan flop (``sg13g2_sdfrbpq_1``, 63.50 um2)
+is 14.52 um2 larger than the flop it replaces (``sg13g2_dfrbpq_1``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Cells after synthesis (buffers from ABC removed)
-     - 35,481 and 3 SRAMs
+   * - Cells after synthesis
+     - 27,354 (3 SRAMs among them)
+   * - Instances after the floorplan step (dead logic and ABC buffers
+       removed, tie cells added)
+     - 29,360
    * - Flops swapped to ``sg13g2_sdfrbpq_1``
-     - 3,488
-   * - Standard-cell area with scan and tie cells
-     - 552,446 um2
+     - 3,404
+   * - Standard-cell area before the swap
+     - 402,820 um2
+   * - Standard-cell area with scan flops and tie cells
+     - 452,230 um2
    * - SRAM area (two 64x64, one 256x16)
-     - 129,171 um2
+     - 129,105 um2
+   * - Core area needed at 54%
+     - 1,076,546 um2, or 677.6 um of 1,588.8 um rows
    * - Core
-     - 1,588.8 x 793.8 um (210 rows)
+     - 1,588.8 x 676.62 um (179 rows of 3.78 um)
    * - Die
-     - 1,600 x 801.36 um
+     - 1,600 x 684.18 um
    * - Utilization (cells and SRAMs over the core)
-     - 54.0%
+     - 54.1%
 
 The two transpose banks are placed along the north edge of the core in R0, bank
 0 at the west end and bank 1 at the east end, with their pins facing south. The
@@ -159,6 +167,13 @@ The two transpose banks are placed along the north edge of the core in R0, bank
 below the banks' pins. The weight SRAM is placed in the south-west corner in
 MX, with a 10 um strip above its pins and a 5 um strip on its east side kept
 free of cells.
+
+The partition's SRAM read flops are still placed by the global placer. In the
+current placement the resizer buffers 31 of the 144 DOUT nets for
+capacitance (12 on bank 0, 14 on bank 1 and 5 on the weight SRAM), with
++1.73 ns left on the worst of those reads. ``read_registers.tcl`` would keep
+them at the pins once the partition's ``config.mk`` runs it as
+``POST_MACRO_PLACE_TCL``.
 
 The ``bin_``, ``cfg_``, ``group_id``, ``rst_n`` and scan pins are on the west
 edge between the weight SRAM and the banks, with ``clk`` in the middle of that
@@ -178,13 +193,240 @@ technology LEF's limits a TopMetal1 strap carries 23 mA and a Metal5 strap
 Top floorplan
 -------------
 
-The top keeps the partition column 1,600 um wide and 40 um inside the east
-edge, and the corridor between the monitor keep-out and the column is
-``0.65 W - 1,715`` um, so the die width stays at 2,840 um for a corridor of
-131 um. The die height follows from the partition stack: four strips of
-801.36 um with three 35 um channels make 3,310 um, so the die must be at least
-that tall, against the 2,030 um of the plan. This rests on the first
-synthesis of the partition and will move with its RTL.
+The top's outline is derived from the partition's height ``h``, which
+``flow/scripts/channelizer_outline.tcl`` reads from the partition's abstract
+LEF when the flow starts. Four partitions and three 35 um channels make a
+stack of ``4h + 105`` um, and a 40 um margin is left at each end. The height
+is rounded up to whole rows, and the width is 1.4 times the height, but never
+less than the 2,840 um that the keep-out corridor needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Partition height ``h`` (abstract LEF)
+     - 684.18 um
+   * - Stack (``4h`` and three channels of 34.86 um)
+     - 2,841.30 um
+   * - Die height (stack, two 40 um margins, 773 rows)
+     - 2,921.94 um
+   * - Die width (1.4 x height on the 0.48 um site grid)
+     - 4,091.04 um
+   * - Partition column
+     - x 2,450.88 to 4,050.88 um, y 40.32 to 2,881.62 um
+   * - Monitor keep-out
+     - x 1,356.86 to 1,506.86 um, y 1,678.16 to 1,828.16 um
+   * - Corridor (keep-out to column)
+     - 944.02 um
+
+Note that this outline is about twice the area of the plan's 2,840 x 2,030 um.
+The plan assumed partitions about 470 um tall, which at 1,600 um width would
+need about 76% utilization. At 54% the stack alone is 2,841 um tall, so a
+1.4:1 outline is 4,091 um wide and the top column has far more room than its
+logic needs.
+
+The channel is the largest multiple of the 0.42 um Metal3 pitch within 35 um,
+and every partition origin lies on the 0.48 um site grid and the 0.42 um track
+grid, so the partitions' pins land on the top's tracks. The three channels are
+hard placement blockages.
+
+The macros and the keep-out are placed by ``channelizer_macros.tcl``, which
+finds each object by its master or instance name:
+
+* The four ``channel_group`` instances are stacked in R0 against the east
+  edge, ``u_group0`` at the north, the column 40 um inside the edge and
+  centred in height.
+* The keep-out is 150 x 150 um, centred at 35% of the width and 60% of the
+  height. It is a hard placement blockage and a routing obstruction on every
+  routing layer from Metal1 to TopMetal2. The script stops with an error when
+  the corridor between the keep-out and the column is under 130 um, or when a
+  macro overlaps the keep-out.
+* The overlap buffer (``u_overlap_buffer/u_buffer/u_macro``) is placed in R0
+  200 um from the west core edge, 20 um above the die's middle, with its pins
+  facing south. The sample FIFO and the digitizer pins are placed between it
+  and the west edge.
+* The two delay-line SRAMs (``u_delay_128`` and ``u_delay_64`` under
+  ``u_forward_fft``) are placed side by side in MX as a strip at 30% of the
+  die height, pins facing north towards the FFT. A strip at the die's south
+  edge would leave about 1.5 mm of wire to their butterflies on this taller
+  outline.
+* A 10 um strip in front of each SRAM's pin edge is kept free of cells.
+
+The broadcast hub and the SRAM read registers are placed by
+``channelizer_registers.tcl`` after the macro placer, which refuses fixed
+standard cells. Both are kept FIRM, because global placement diverges
+(GPL-0305) on this flow when a placement region is used.
+
+* The hub's 168 registers stand on every other row in a 120 um wide block
+  whose east edge is 20 um west of the column, centred at the die's middle
+  height (about 1,361 to 1,569 um). The hub then sits south of the keep-out
+  and level with the stack's centre.
+* ``read_registers.tcl`` sets each SRAM's read flop at the x of its DOUT pin,
+  on the first of the three rows past the pin's clearance strip that is free
+  at that x. The long-life views hold a DOUT pin to 51 fF, and left to the
+  placer the read flops land up to 500 um from the pins, where the resizer
+  buffers the DOUT nets. On the two-port read, which has about 0.5 ns to
+  spare, those buffers cost 0.47 ns.
+
+Top pins
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Placement
+   * - ``dig_*``
+     - West
+     - Within 100 um of the die's middle height
+   * - ``m_axis0_*`` to ``m_axis3_*``
+     - East
+     - Each pin at the height of its partition's own ``m_axis_*`` pin, with
+       the same Metal3 shape, so stream 0 is northmost
+   * - ``clk``, ``rst_n``
+     - South
+     - Within 10 um of the corridor's centre
+   * - ``s_axi_*``
+     - South
+     - From 200 um to 200 um short of the corridor
+   * - ``scan_*``
+     - South
+     - East of the clock pin
+
+The stream pins are set by ``place_pin`` in the macro script, once the
+partitions are placed. The other constraints are in ``channelizer_pins.tcl``.
+
+Top power grid
+--------------
+
+The top grid has Metal1 rails (0.44 um), vertical TopMetal1 straps (2.2 um at
+a 75.6 um pitch) and horizontal TopMetal2 straps (6 um at a 60 um pitch). Both
+strap layers run to the die boundary, where the block is fed, and every layer
+stops at the keep-out's obstructions.
+
+The partitions' abstracts obstruct Metal1 to TopMetal1, so the top's
+TopMetal1 straps stop at each partition and its TopMetal2 straps pass over it.
+A macro grid joins those TopMetal2 straps to the partition's TopMetal1 supply
+pins with ``add_pdn_connect`` alone.
+
+Each of the top's SRAMs has its own TopMetal2 straps (4 um), which cross its
+vertical Metal4 supply pins with stacked vias through Metal5 and TopMetal1.
+Metal5 carries only the via landings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - VDD straps (from the macro's lower edge)
+     - VSS straps
+   * - Overlap buffer (2P 512x32)
+     - R0
+     - 18 to 22 um in the ``VDD!`` band (0 to 47.0 um), and 78, 138 and
+       198 um in the ``VDDARRAY!`` band (53.4 to 219.8 um)
+     - 38, 98 and 158 um
+   * - Delay lines (1P 64x64)
+     - MX
+     - 3 to 7 um in the ``VDDARRAY!`` band (0 to 18.9 um) and 38 to 42 um
+       in the ``VDD!`` band (25.6 to 64.4 um)
+     - 17 and 52 um
+
+This gives 160 VDD and 120 VSS Metal4 crossings on the overlap buffer, and
+136 of each on every delay line, against the 12 a net that the two-port macro
+needs.
+
+Placed results
+--------------
+
+Both levels were placed with the current RTL and timed at the aged slow
+corner with ideal clocks and placement parasitics. The top's figures rest on
+the partition's abstract, so they are estimates. Hold is not repaired before
+the clock tree, and the congestion figures are the global placer's estimate,
+since global routing has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``channel_group``
+     - ``channelizer``
+   * - Die
+     - 1,600 x 684.18 um
+     - 4,091.04 x 2,921.94 um
+   * - Placed instances
+     - 31,157
+     - 43,412 and 4 partitions
+   * - Cell and macro area, utilization
+     - 595,065 um2, 55%
+     - 5,317,750 um2, 45% (partitions included)
+   * - Worst setup slack, TNS
+     - +1.09 ns, 0
+     - +0.08 ns, 0
+   * - Worst path
+     - ``u_inverse_fft/u_twiddle_4`` multiplier, first stage
+     - Delay-line write select into ``u_forward_fft/u_stage_2``
+   * - Two-port SRAM read
+     -
+     - +0.54 ns, read flop at the pin
+   * - Overflowed tiles, weighted congestion
+     - 3.2%, 1.19
+     - 3.8%, 1.10
+
+Floorplan check
+---------------
+
+``make check-floorplan`` holds both placed databases and the flow's top routing
+layer to the floorplan and scan targets, and prints PASS or FAIL for each
+item. It exits non-zero on any failure, or when it cannot read the database
+or a setting. ``make check-floorplan-test`` runs it on bad copies of the
+databases (a bank turned to MX, the keep-out moved 100 um west, the outline
+narrowed to 2,611 um) and expects each to fail, and on the real databases,
+which must pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Item
+     - Rule
+   * - Both
+     - Routing layers
+     - ``MAX_ROUTING_LAYER`` at or below Metal5
+   * - Both
+     - Scan
+     - Every register is an ``sg13g2_sdf*`` flop (clock gates aside), and
+       once chains are stitched none holds over 250 flops
+   * - Partition
+     - Utilization
+     - Cells and SRAMs over the core within 3 points of 54%, since placement
+       repair adds about one point
+   * - Partition
+     - Macros
+     - Both banks in R0 on the north edge, the weight SRAM in MX in the
+       south-west corner, each within one row
+   * - Partition
+     - Pins
+     - ``bin_*``, ``cfg_*`` and ``clk`` west, ``m_axis_*`` east
+   * - Top
+     - Outline
+     - Width over height within 0.05 of 1.4
+   * - Top
+     - Keep-out
+     - A 150 x 150 um hard placement blockage centred within 1 um of
+       (0.35 W, 0.6 H), an obstruction over it on every routing layer, and no
+       instance or supply shape inside it
+   * - Top
+     - Partitions
+     - Four instances in one column, ``u_group0`` to ``u_group3`` from north
+       to south, channels over 0 and at most 35 um, the column within 50 um
+       of the east edge, and a corridor of at least 130 um
+   * - Top
+     - Pins
+     - ``dig_*`` west, ``m_axis*`` east, ``s_axi_*``, ``clk``, ``rst_n`` and
+       ``scan_*`` south, ``clk`` within the corridor, and each stream's pins
+       beside its own partition and south of the stream before it
 
 Routing layers
 --------------

@@ -33,6 +33,21 @@ ci-gate-faults: place-channel_group
 ci-gate-one:
 	$(call placement_gate,$(CI_FAULT),$(ROOT)/tests/cases/ci_checks/$(CI_FAULT).sdc)
 
+# Floorplan and scan targets on the placed partition
+# The top is not placed in CI, so its outline and keep-out are checked by
+# make check-floorplan-test on a full build only.
+CI_FLOORPLAN = CHECK_LEVEL=channel_group CHECK_MAX_ROUTING_LAYER=Metal5 openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl
+
+ci-floorplan: place-channel_group
+	@mkdir -p $(CI_OUT)
+	CHECK_DB=$(CI_RESULTS)/3_place.odb $(CI_FLOORPLAN) > $(CI_OUT)/floorplan.log 2>&1 || { cat $(CI_OUT)/floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(CI_OUT)/floorplan.log
+	SOURCE_DB=$(CI_RESULTS)/3_place.odb TARGET_DB=$(CI_OUT)/turn_bank.odb openroad -exit -no_init -no_splash $(ROOT)/tests/cases/check_floorplan/turn_bank.tcl > $(CI_OUT)/turn_bank.log 2>&1
+	@if CHECK_DB=$(CI_OUT)/turn_bank.odb $(CI_FLOORPLAN) > $(CI_OUT)/floorplan_fault.log 2>&1; then \
+	  echo "floorplan fault turn_bank: not caught"; exit 1; \
+	fi; \
+	grep -m1 '^FAIL bank orientation' $(CI_OUT)/floorplan_fault.log && echo "floorplan fault turn_bank: caught"
+
 # Sign-off groups that need only the sources
 ci-function:
 	cd $(ROOT) && signoff run signoff/channel_group.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff_channel_group
@@ -43,8 +58,8 @@ ci-early: place-channel_group synth-channelizer
 	cd $(ROOT) && signoff run signoff/channel_group.toml --early $(CI_RESULTS)/3_place.odb -j $(NUM_THREADS) --out $(CI_OUT)/early_channel_group
 	cd $(ROOT) && signoff run signoff/channelizer.toml --early $(FLOW_WORK)/results/ihp-sg13g2/channelizer/base/1_2_yosys.v -j $(NUM_THREADS) --out $(CI_OUT)/early_channelizer
 
-ci: model-test cases longlife longlife-test ci-function ci-gate ci-gate-faults ci-early
+ci: model-test cases longlife longlife-test ci-function ci-gate ci-gate-faults ci-floorplan ci-early
 	@echo "ci: every step passed"
 
-HELP_TARGETS += ci ci-gate ci-gate-faults ci-function ci-early
-.PHONY: ci ci-gate ci-gate-faults ci-gate-one ci-function ci-early
+HELP_TARGETS += ci ci-gate ci-gate-faults ci-floorplan ci-function ci-early
+.PHONY: ci ci-gate ci-gate-faults ci-gate-one ci-floorplan ci-function ci-early

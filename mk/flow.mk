@@ -27,6 +27,7 @@ STAMP = $(ROOT)/flow/scripts/content_stamp.sh
 CHANNEL_GROUP_RTL = $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/fft/*.sv $(ROOT)/rtl/group/*.sv)
 CHANNELIZER_RTL = $(CHANNEL_GROUP_RTL) $(wildcard $(ROOT)/rtl/top/*.sv)
 FLOOR_SCRIPTS = $(ROOT)/flow/scripts/make_tracks.tcl $(ROOT)/flow/scripts/fastroute.tcl $(ROOT)/flow/scripts/scan_replace.tcl
+channelizer_FLOOR_SCRIPTS = $(ROOT)/flow/scripts/read_registers.tcl
 
 define level_rules
 $(FLOW_STAMPS)/$(1).synth.hash: FORCE $(LONGLIFE_STAMP)
@@ -35,7 +36,7 @@ $(FLOW_STAMPS)/$(1).synth.hash: FORCE $(LONGLIFE_STAMP)
 
 $(FLOW_STAMPS)/$(1).floorplan.hash: FORCE
 	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Floorplan Placement \
-	  $(FLOOR_SCRIPTS) $(wildcard $(ROOT)/flow/scripts/$(1)_*.tcl)
+	  $(FLOOR_SCRIPTS) $($(1)_FLOOR_SCRIPTS) $(wildcard $(ROOT)/flow/scripts/$(1)_*.tcl)
 
 $(FLOW_STAMPS)/$(1).place.hash: FORCE
 	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Placement "" $(ROOT)/flow/scripts/report_placed.tcl
@@ -79,8 +80,23 @@ $(ABSTRACT)/stamp: $(FLOW_STAMPS)/channel_group.place $(ROOT)/flow/scripts/write
 
 abstract-channel_group: $(ABSTRACT)/stamp
 
-HELP_TARGETS += longlife longlife-test abstract-channel_group
+# Floorplan and scan check
+# Each level's placed database is held to the targets with the top routing
+# layer that its own config.mk gives the flow.
+check-floorplan: $(FLOW_STAMPS)/channel_group.place $(FLOW_STAMPS)/channelizer.place
+	@status=0; \
+	for level in $(FLOW_LEVELS); do \
+	  layer=$$($(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$$level/config.mk print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p'); \
+	  CHECK_LEVEL=$$level CHECK_DB=$(FLOW_WORK)/results/ihp-sg13g2/$$level/base/3_place.odb CHECK_MAX_ROUTING_LAYER=$$layer \
+	    openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-floorplan-test:
+	cd $(ROOT) && tests/check_floorplan_fails.sh
+
+HELP_TARGETS += longlife longlife-test abstract-channel_group check-floorplan check-floorplan-test
 
 FORCE:
 
-.PHONY: longlife longlife-test abstract-channel_group FORCE
+.PHONY: longlife longlife-test abstract-channel_group check-floorplan check-floorplan-test FORCE

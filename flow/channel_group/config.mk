@@ -17,9 +17,9 @@ export SDC_FILE = $(PROJECT)/flow/constraints/channel_group.sdc
 export SYNTH_HIERARCHICAL = 1
 
 # Floorplan
-# 210 rows of 1,588.8 um hold the scan netlist, its tie cells and the three SRAMs at 54%.
-export DIE_AREA = 0 0 1600 801.36
-export CORE_AREA = 4.8 3.78 1593.6 797.58
+# 179 rows of 1,588.8 um hold the scan netlist, its tie cells and the three SRAMs at 54%.
+export DIE_AREA = 0 0 1600 684.18
+export CORE_AREA = 4.8 3.78 1593.6 680.40
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/channel_group_macros.tcl
 export IO_CONSTRAINTS = $(PROJECT)/flow/scripts/channel_group_pins.tcl
 export PDN_TCL = $(PROJECT)/flow/scripts/channel_group_pdn.tcl

@@ -28,3 +28,16 @@ export SYNTH_HIERARCHICAL = 1
 # The largest inferred memories are the forward FFT's 256 x 32 and 64 x 32
 # twiddle tables, which are constant and map to logic, not flops.
 export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Floorplan
+# The outline follows the partition's height in its abstract.
+OUTLINE = $(PROJECT)/flow/scripts/channelizer_outline.tcl
+export DIE_AREA := $(shell tclsh $(OUTLINE) die $(PARTITION_VIEWS)/channel_group.lef)
+export CORE_AREA := $(shell tclsh $(OUTLINE) core $(PARTITION_VIEWS)/channel_group.lef)
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/channelizer_macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/scripts/channelizer_registers.tcl
+export IO_CONSTRAINTS = $(PROJECT)/flow/scripts/channelizer_pins.tcl
+export PDN_TCL = $(PROJECT)/flow/scripts/channelizer_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60

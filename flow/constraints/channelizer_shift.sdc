@@ -7,6 +7,13 @@ create_clock -name dig_clk -period 40.0 [get_ports dig_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The chip's divider may place s_axi_aclk 0.10 ns early or late against clk at
+# the ports in shift too, so that offset is added between the two clocks.
+set_clock_uncertainty -setup 0.36 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 0.36 -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks axi_clk] -to [get_clocks core_clk]
+
 # Test mode on
 # Shift holds scan_mode and scan_en high, which opens every clock gate and
 # takes every reset straight from its port.
