@@ -245,7 +245,10 @@ edge at the height of the stack's centre, south of the keep-out, and the
 northbound broadcast, the clock trunk and the ``cfg_`` buses pass through the
 corridor.
 
-The physical details, as built by the flow, are in :doc:`physical`.
+The partition came out at 1,600 x 684 um at 54% utilization, not 470 um,
+because the multipliers take more area than planned. The outline built by the
+flow therefore follows the partition's real height, at 4,091 x 2,922 um, and
+keeps every rule above. The physical details are in :doc:`physical`.
 
 Clock tree and power
 --------------------

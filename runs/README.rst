@@ -43,3 +43,14 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - not routed
      - not run
      - 595,065
+   * - :doc:`channelizer_place_1`
+     - ``channelizer``
+     - 063068c
+     - detailed placement
+     - 35,396 (with 4 partitions and 3 SRAMs)
+     - 0.00 (worst +0.08)
+     - 0.00
+     - -0.61 (ideal clocks)
+     - not routed
+     - not run
+     - 5,317,750 (partitions included)

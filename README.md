@@ -9,11 +9,12 @@ each, which weight each channel's 32 bins and return to the time domain with a
 32-point inverse FFT. The core clock is 117.5 MHz, control is AXI4-Lite, and
 each partition sends its channels on an AXI4-Stream without TREADY.
 
-![Placed partition channel_group, run channel_group_place_2](runs/images/channel_group_place_2.png)
+![Placed top level, run channelizer_place_1](runs/images/channelizer_place_1.png)
 
-The picture shows one partition after detailed placement: the two transpose
-banks along the north edge, the weight SRAM in the south-west corner, and
-the logic at 54% utilization.
+The picture shows the top level after detailed placement: the four partitions
+stacked against the east edge (partition 0 at the north), the monitor keep-out
+in the top column, the overlap buffer at the west edge and the top's own logic
+between them.
 
 ## Status
 
@@ -24,28 +25,45 @@ not frozen.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at the aged slow corner | 8.51 ns, WNS >= 0 | partition placed: WNS 0.00, worst slack +1.09 ns (placement estimate) | run `channel_group_place_2`, RTL 063068c |
-| Top level timing | 8.51 ns | not placed yet | |
+| Top level timing | 8.51 ns, WNS >= 0 | placed: WNS 0.00, worst slack +0.08 ns (placement estimate on the partition's abstract) | run `channelizer_place_1`, RTL 063068c, flow e0ee116 |
 | FFT block acceptance | at most 256 core cycles | 256 | bench `workload`, commit 229fd47 |
 | Samples lost while out of reset | 0 | 0 | bench `workload`, commit 229fd47 |
 | Bench runs against the model | all pass | 12 of 12 pass at both levels (`signoff --only lock,design,bench`) | commit 229fd47 |
-| Mutants (top level) | 85% of 30, 70% of 20 control | pass, 5 survivors listed below | commit 229fd47 |
-| Cells, whole block | about 73,000 | about 140,000 (27,354 a partition, about 30,000 top own logic, at synthesis) | run `channel_group_place_2` |
+| Mutants | 85% of 30, 70% of 20 control | top 27 of 30 and 18 of 20; partition 27 of 30 and 14 of 20 | `signoff --only mutants`, commit d494e7f |
+| Cells, whole block | about 73,000 | about 145,000 at synthesis (27,354 a partition, about 35,400 top own logic) | runs `channel_group_place_2`, `channelizer_place_1` |
 | Partition size at 54% utilization | 1,600 x 470 um planned | 1,600 x 684 um | run `channel_group_place_2` |
-| Die | about 2,840 x 2,030 um, 1.4:1 | not built yet | |
+| Die | near 1.4:1, partitions at 54% | 4,091 x 2,922 um (1.4:1), corridor 944 um, keep-out at 35% and 60% | run `channelizer_place_1` |
 | Clock skew and insertion per domain | 0.7 ns, 5.1 ns | no clock tree yet | |
 | Transition, capacitance | 1.2 ns data, 0.6 ns clock, 80% of Liberty | not routed | |
 | Static IR drop | 2% top, 1% partition | not run | |
 | Grid current density | 70% of the LEF's DC limits | not run | |
-| Scan chains | at most 250 flops, domains apart | flops swapped to scan flops; chains not stitched | |
+| Scan chains | at most 250 flops, domains apart | every register a scan flop; chains not stitched | runs `channel_group_place_2`, `channelizer_place_1` |
 | DRC, LVS | clean | not run | |
 
-Open items, with their figures, are listed in `signoff/pending`. The bench's
-surviving mutants at the top level are a handshake condition in
-`group_registers` (`cfg_req` stuck at 1 in the idle return), a transpose-bank
-SRAM enable and a capture clock-gate enable stuck at 1 (power only), an
-inverse-FFT valid flop without reset (left to gate simulation from random
-starts), and an inverted settings capture in the inverse FFT's last twiddle
-stage. Each needs a better test.
+Open items, with their figures, are listed in `signoff/pending`. Besides
+those, the following are known and not yet done:
+
+- No whole `signoff run` at either level, no `make signoff` target, no clock
+  tree, routing, GDS, hand-off views or RTL freeze yet.
+- Hold is not repaired: -0.63 ns in the partition and -0.61 ns at the top with
+  ideal clocks at the fast corner, mostly on the SRAM data inputs, which need
+  0.99 ns of hold.
+- In the partition the resizer puts a buffer on 31 of the 144 SRAM DOUT nets,
+  because the 80% capacitance limit of the long-life views is exceeded once
+  the placer moves the read registers away. `flow/scripts/read_registers.tcl`
+  places them at their pins; it is used at the top but not yet in the
+  partition's flow.
+- CI checks the floorplan targets of the placed partition only. The top's
+  outline, keep-out and corridor are checked by `make check-floorplan` and
+  `make check-floorplan-test` on a full build, outside CI.
+- Surviving mutants that need better tests: at the partition, the overflow of
+  the last inverse stage and a negative saturation in its stage 4 multiplier
+  (reachable with a new vector case), and a stage 2 valid flop without reset;
+  at the top, a partition handshake condition, an SRAM enable and a capture
+  clock-gate enable stuck at 1 (power only), an inverse-FFT valid flop without
+  reset and a settings capture in the last twiddle stage.
+- The built outline is larger than the plan's, so the plan needs the same
+  review again.
 
 ## Layout of the repository
 
@@ -77,8 +95,11 @@ long-life views and tests their refusal of a loosened view, runs
 partition through synthesis, floorplan and placement, holds the placed
 partition to its constraints (unconstrained endpoints, constraints that match
 nothing, macro legality, supply connections, each seen to fail on a faulty
-constraint file), and runs `signoff run --early` on the placed partition and on
-the top's synthesized netlist.
+constraint file), holds it to the floorplan and scan targets with
+`scripts/check_floorplan.tcl` (seen to fail on a turned bank), and runs
+`signoff run --early` on the placed partition and on the top's synthesized
+netlist. A whole CI run takes about 40 minutes on this machine, most of it in
+the mutant runs and the partition's placement.
 
 Other targets: `make bench` (the twelve bench runs locally), `make longlife`,
 `make synth-channel_group`, `make place-channel_group`,
