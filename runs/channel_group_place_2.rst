@@ -48,3 +48,11 @@ repaired with the clock tree.
 Still open: the plan's 470 um strip is not reached, so the top's outline is
 derived from the partition's real height (see the physical design page, doc/physical.rst).
 Not run: routing, clock tree, scan stitching and sign-off.
+
+``FFT_POINTS`` stays at 256. At 128 points the inverse FFT would be 16 points
+long with two complex multipliers instead of three and 15 delay samples
+instead of 31, which by the per-unit figures of this run takes about 6,000
+cells out of each partition, while the forward FFT keeps its three
+multipliers. That estimate gives about 115,000 cells for the block, still far
+from 73,000, and 512 points would be larger. It is an estimate from unit
+areas, not a synthesis run.
