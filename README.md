@@ -98,7 +98,7 @@ nothing, macro legality, supply connections, each seen to fail on a faulty
 constraint file), holds it to the floorplan and scan targets with
 `scripts/check_floorplan.tcl` (seen to fail on a turned bank), and runs
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. A whole CI run takes about 40 minutes on this machine, most of it in
+netlist. A whole CI run took 26 minutes on this machine (commit e0ee116), most of it in
 the mutant runs and the partition's placement.
 
 Other targets: `make bench` (the twelve bench runs locally), `make longlife`,
