@@ -237,15 +237,16 @@ module channelizer_tb;
   int transfer_total;
   logic [4:0] flags_expected;
 
-  function automatic bit file_exists(input string path);
+  // Stop the run when a vector file is missing
+  task automatic require_file(input string path);
     int handle;
     handle = $fopen(path, "r");
     if (handle == 0) begin
-      return 1'b0;
+      fail($sformatf("missing %s", path));
+      finish_run();
     end
     $fclose(handle);
-    return 1'b1;
-  endfunction
+  endtask
 
   task automatic load_case(input string name);
     string folder;
@@ -260,10 +261,7 @@ module channelizer_tb;
       expected_load[i] = '1;
     end
     path = {folder, "counts.hex"};
-    if (!file_exists(path)) begin
-      fail($sformatf("missing %s", path));
-      finish_run();
-    end
+    require_file(path);
     $readmemh(path, counts);
     sample_total = int'(counts[0]);
     block_total = int'(counts[1]);
@@ -277,32 +275,20 @@ module channelizer_tb;
     end
 
     path = {folder, "samples.hex"};
-    if (!file_exists(path)) begin
-      fail($sformatf("missing %s", path));
-      finish_run();
-    end
+    require_file(path);
     $readmemh(path, samples);
 
     path = {folder, "weights.hex"};
-    if (!file_exists(path)) begin
-      fail($sformatf("missing %s", path));
-      finish_run();
-    end
+    require_file(path);
     $readmemh(path, weights);
 
     path = {folder, "settings.hex"};
-    if (!file_exists(path)) begin
-      fail($sformatf("missing %s", path));
-      finish_run();
-    end
+    require_file(path);
     $readmemh(path, settings);
 
     for (int p = 0; p < STREAMS; p++) begin
       path = {folder, $sformatf("expect_p%0d.hex", p)};
-      if (!file_exists(path)) begin
-        fail($sformatf("missing %s", path));
-        finish_run();
-      end
+      require_file(path);
       foreach (expected_load[i]) begin
         expected_load[i] = '1;
       end
