@@ -30,3 +30,6 @@ the first stage, and three real products per complex product (see
 
 Not checked in this run: global routing, hold with a clock tree, scan chains
 (flops were swapped to scan flops but not stitched).
+
+No layout picture was kept of this run: its database was replaced by the
+next run before a picture was taken.
