@@ -37,7 +37,8 @@ CHANNELIZER_RTL = $(CHANNEL_GROUP_RTL) $(wildcard $(ROOT)/rtl/top/*.sv)
 # (fastroute.tcl) in the database, so they belong to the floorplan.
 channelizer_CTS_SCRIPTS = $(ROOT)/flow/constraints/channelizer_cts.sdc $(ROOT)/flow/scripts/channelizer_pre_cts.tcl $(ROOT)/flow/scripts/channelizer_post_cts.tcl \
                           $(ROOT)/flow/scripts/channelizer_sram_clocks.tcl
-channelizer_ROUTE_SCRIPTS = $(ROOT)/flow/scripts/channelizer_boundary_diodes.tcl
+channelizer_ROUTE_SCRIPTS = $(ROOT)/flow/scripts/channelizer_boundary_diodes.tcl $(ROOT)/flow/scripts/antenna_rounds.tcl \
+                            $(ROOT)/flow/scripts/trunk_guard.tcl
 channelizer_FINISH_INPUTS = $(FLOW_WORK)/results/ihp-sg13g2/channel_group/eco/6_final.gds
 FLOOR_SCRIPTS = $(ROOT)/flow/scripts/make_tracks.tcl $(ROOT)/flow/scripts/fastroute.tcl \
                 $(ROOT)/flow/scripts/scan_replace.tcl $(ROOT)/flow/scripts/read_registers.tcl
@@ -51,7 +52,7 @@ $(FLOW_STAMPS)/$(1).synth.hash: FORCE $(LONGLIFE_STAMP) $(3)
 $(FLOW_STAMPS)/$(1).floorplan.hash: FORCE
 	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Floorplan Placement \
 	  $(FLOOR_SCRIPTS) $($(1)_FLOOR_SCRIPTS) \
-	  $(wildcard $(addprefix $(ROOT)/flow/scripts/$(1)_,macros.tcl pdn.tcl pins.tcl outline.tcl registers.tcl))
+	  $(wildcard $(addprefix $(ROOT)/flow/scripts/$(1)_,macros.tcl pdn.tcl pins.tcl outline.tcl registers.tcl tapcell.tcl))
 
 $(FLOW_STAMPS)/$(1).place.hash: FORCE $(3)
 	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Placement "Clock tree" $(ROOT)/flow/scripts/report_placed.tcl $(ROOT)/flow/scripts/scan_stitch.tcl \
@@ -85,7 +86,8 @@ $(FLOW_STAMPS)/$(1).finish.hash: FORCE
 	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Finish ECO $(ROOT)/flow/scripts/final_reports.tcl $($(1)_FINISH_INPUTS)
 
 $(FLOW_STAMPS)/$(1).eco.hash: FORCE
-	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk ECO "" $(ROOT)/flow/scripts/eco_hold.tcl $(ROOT)/flow/scripts/scan_port_buffers.tcl
+	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk ECO "" $(ROOT)/flow/scripts/eco_hold.tcl $(ROOT)/flow/scripts/trunk_guard.tcl \
+	  $(ROOT)/flow/scripts/scan_port_buffers.tcl
 
 $(FLOW_STAMPS)/$(1).cts: $(FLOW_STAMPS)/$(1).place $(FLOW_STAMPS)/$(1).cts.hash
 	$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-cts

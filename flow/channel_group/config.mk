@@ -66,5 +66,10 @@ export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/final_reports.tcl
 
 # ECO
 export ECO_HOLD_MARGIN = 0.10
+# Slew is repaired 20% inside each limit on the routed wires: sign-off's
+# maximum-RC corner reads 1.12 times the capacitance that the flow extracts,
+# and 10% left one SRAM mask pin of the partition and three pins of the top
+# over their limits.
+export ECO_SLEW_MARGIN = 20
 export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 export SCAN_PORT_BUFFER = sg13g2_buf_2

@@ -38,6 +38,9 @@ export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/channelizer_macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/scripts/channelizer_registers.tcl
 export IO_CONSTRAINTS = $(PROJECT)/flow/scripts/channelizer_pins.tcl
 export PDN_TCL = $(PROJECT)/flow/scripts/channelizer_pdn.tcl
+# cut_rows keeps rows that hold the pre-placed hub registers whole, also
+# where they cross a partition, so the top cuts those rows itself.
+export TAPCELL_TCL = $(PROJECT)/flow/scripts/channelizer_tapcell.tcl
 
 # Placement
 # At 45% of a 12 mm2 core the top has routing to spare, and the placer's
@@ -45,9 +48,10 @@ export PDN_TCL = $(PROJECT)/flow/scripts/channelizer_pdn.tcl
 # finished, so only timing drives it.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-# Slew is repaired 10% inside each limit, since the routed wires come out
-# longer than the estimate.
-export SLEW_MARGIN = 10
+# Slew is repaired 20% inside each limit, since the routed wires come out
+# longer than the estimate and sign-off reads its maximum-RC corner at 1.12
+# times the nominal capacitance; 10% left three pins over 1.2 ns.
+export SLEW_MARGIN = 20
 
 # Scan chains
 # The top's own flops are 4,818 on clk, 192 on s_axi_aclk and 590 on dig_clk
@@ -82,10 +86,11 @@ export BLOCK_LATENCY_VIEW = $(BLOCK_SLOW_VIEWS)
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/scripts/channelizer_boundary_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# The antenna rounds after detailed routing run in route_antennas.tcl, which
-# takes the trunks' rule off while the router runs again.
+# The antenna rounds after detailed routing run in antenna_rounds.tcl, which
+# takes the trunks' rule off while the router runs again and routes again
+# any trunk that the router changed.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/route_antennas.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/antenna_rounds.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Finish
@@ -98,5 +103,10 @@ export ADDITIONAL_GDS += $(PROJECT)/build/flow/results/ihp-sg13g2/channel_group/
 # Hold is repaired again on the routed database, and the scan ports get the
 # buffers that port buffering left out before the chains were stitched.
 export ECO_HOLD_MARGIN = 0.10
+# Slew is repaired 20% inside each limit on the routed wires: sign-off's
+# maximum-RC corner reads 1.12 times the capacitance that the flow extracts,
+# and 10% left one SRAM mask pin of the partition and three pins of the top
+# over their limits.
+export ECO_SLEW_MARGIN = 20
 export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 export SCAN_PORT_BUFFER = sg13g2_buf_2

@@ -20,17 +20,13 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the clock trunks as they are
-# The detailed router damages trunk wires that it reroutes under their
-# non-default rule, and left 54 of them open in an earlier top ECO. So no
-# trunk net or cell on one is changed here, and the trunks go without their
-# rule while the router runs, so that their wires are taken as they stand.
-set trunk_nets {}
+# No trunk net or cell on one is changed by the repair, and the detailed
+# router runs through route_keeping_trunks (trunk_guard.tcl), which routes
+# again any trunk that the router changed.
+source $::env(PROJECT)/flow/scripts/trunk_guard.tcl
+set trunk_nets [trunk_nets $block]
 set trunk_cells [dict create]
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    continue
-  }
-  lappend trunk_nets $net
+foreach net $trunk_nets {
   foreach iterm [$net getITerms] {
     dict set trunk_cells [[$iterm getInst] getName] 1
   }
@@ -41,12 +37,16 @@ puts "eco_hold: [llength $trunk_nets] trunk nets and [dict size $trunk_cells] ce
 
 # Repair with the fill taken out
 # The scan ports get their buffers, and slew is repaired on the extracted
-# wires before hold, with the level's slew margin.
+# wires before hold, with the ECO's own slew margin where the level gives one:
+# sign-off reads its maximum-RC corner at 1.12 times the nominal capacitance
+# that the flow extracts, so 10% inside the limit was not enough.
 remove_fillers
 global_route -start_incremental
 source $::env(PROJECT)/flow/scripts/scan_port_buffers.tcl
 set slew_args {}
-if {[info exists ::env(SLEW_MARGIN)]} {
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  set slew_args [list -slew_margin $::env(ECO_SLEW_MARGIN)]
+} elseif {[info exists ::env(SLEW_MARGIN)]} {
   set slew_args [list -slew_margin $::env(SLEW_MARGIN)]
 }
 repair_design {*}$slew_args
@@ -121,10 +121,10 @@ foreach net $trunk_nets {
   if {[dict exists $touched [$net getName]]} {
     error "eco_hold: trunk net [$net getName] was changed"
   }
-  $net setNonDefaultRule NULL
 }
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+set router_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set retrunked [route_keeping_trunks $block clock_trunk $router_args]
 
 # Repair antennas on the rerouted nets
 # The rerouted long nets can break the antenna rules again, so diodes are
@@ -132,15 +132,10 @@ detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/ec
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+  incr retrunked [route_keeping_trunks $block clock_trunk $router_args]
   incr rounds
 }
-puts "eco_hold: $rounds antenna repair rounds"
-
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach net $trunk_nets {
-  $net setNonDefaultRule $trunk_rule
-}
+puts "eco_hold: $rounds antenna repair rounds, $retrunked trunk nets routed again"
 
 # Fill again and join the supplies
 filler_placement $::env(FILL_CELLS)

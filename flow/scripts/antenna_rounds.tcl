@@ -1,0 +1,21 @@
+# Antenna repair after detailed routing, keeping the clock trunks
+#
+# Diodes are added and routed until the check is clean. The router runs
+# through route_keeping_trunks (trunk_guard.tcl), which takes the trunks'
+# rule off while it runs and routes again any trunk that it changed.
+# route_antennas.tcl, which the partition still uses, takes the rule off but
+# does not check the trunks afterwards.
+
+source $::env(PROJECT)/flow/scripts/trunk_guard.tcl
+if {![info exists ::all_args]} {
+  error "antenna_rounds: the detailed router's arguments are not set"
+}
+set block [ord::get_db_block]
+set rounds 0
+set retrunked 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  incr retrunked [route_keeping_trunks $block clock_trunk $::all_args]
+  incr rounds
+}
+puts "antenna_rounds: $rounds rounds, $retrunked trunk nets routed again"
