@@ -5,7 +5,9 @@ export DESIGN_NICKNAME = channelizer
 MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # Partition views
-PARTITION_VIEWS = $(PROJECT)/build/flow/abstract/channel_group
+# They are taken from the flow's own work folder, so that a build in another
+# folder reads its own partition.
+PARTITION_VIEWS = $(WORK_HOME)/abstract/channel_group
 BLOCK_SLOW_VIEWS = $(PARTITION_VIEWS)/channel_group_slow_1p08V_125C_aged.lib
 BLOCK_FAST_VIEWS = $(PARTITION_VIEWS)/channel_group_fast_1p32V_m40C.lib
 
@@ -97,7 +99,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/final_reports.tcl
 # The partitions' layout comes from the partition's own GDS after its ECO.
-export ADDITIONAL_GDS += $(PROJECT)/build/flow/results/ihp-sg13g2/channel_group/eco/6_final.gds
+export ADDITIONAL_GDS += $(WORK_HOME)/results/ihp-sg13g2/channel_group/eco/6_final.gds
 
 # ECO
 # Hold is repaired again on the routed database, and the scan ports get the
