@@ -112,3 +112,25 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - 0 (6.3% of capacity)
      - 0 (router); kit deck in the sign-off run
      - 5,470,384 (flow's count, partitions included)
+   * - :doc:`channelizer_route_3` (partition part)
+     - ``channel_group``
+     - 063068c
+     - ECO again on the routed database of ``channel_group_route_2``, GDS, whole sign-off run
+     - 27,351
+     - 0.00 (worst +0.51)
+     - 0.00
+     - +0.14 (fresh fast, extracted)
+     - 0 (21% of capacity)
+     - 0 (router); kit deck in the sign-off run
+     - 679,166 (flow's count)
+   * - :doc:`channelizer_route_3`
+     - ``channelizer``
+     - 063068c
+     - GDS after the ECO, whole sign-off run
+     - 35,396 (with 4 partitions and 3 SRAMs)
+     - 0.00 (worst +0.41)
+     - 0.00
+     - +0.11 (fresh fast, extracted)
+     - 0 (6.3% of capacity)
+     - 0 (router); kit deck in the sign-off run
+     - 5,471,536 (flow's count, partitions included)
