@@ -121,3 +121,63 @@ The VSS hot spot beside the monitor keep-out is gone from the flow's own IR
 analysis on this pass. No strap was added, and the cause of the change was
 not traced; the rows that now stop at the partitions' edges are the only
 change to the grid's drawing.
+
+Sign-off
+--------
+
+Both whole ``signoff run`` (with ``--record``) were started at the same
+time, the partition's at four threads and the top's at eight. The
+partition's:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 574 s
+   PASS  routing      6 of 6 items passed, 577 s
+   PASS  parasitics   5 of 5 items passed, 1132 s
+   OPEN  electrical   25 of 31 items passed, 1133 s
+           fail slew/func/slow_1p08V_125C_aged: 6 pins over; worst u_transpose_bank/u_bank0/u_macro/A_DIN[37] 0.8524 ns (at most 0.5952)
+   PASS  slack        70 of 70 items passed, 1134 s
+   PASS  drc          3 of 3 items passed, 3569 s
+   SIGNOFF OPEN channel_group (not signed off): 27 passed; open: electrical
+
+The pins over are driven by ``wire13390`` and ``wire13391``, two
+``sg13g2_buf_1`` that the ECO's slew repair put on long nets; in the routed
+database before the ECO they were driven by ``sg13g2_buf_2``.
+
+The top's:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 984 s
+           error run: macro.report: there is no file build/signoff/channel_group/report.json
+   PASS  grid         7 of 7 items passed, 1331 s
+   FAIL  parasitics   5 of 6 items passed, 2503 s
+           fail pending/*: nothing fails under the pending row channelizer:parasitics:*: remove the row
+   FAIL  electrical   31 of 32 items passed, 2506 s
+           fail pending/*: nothing fails under the pending row channelizer:electrical:*: remove the row
+   PASS  slack        70 of 70 items passed, 2517 s
+   PASS  macros       15 of 15 items passed, 2863 s
+   OPEN  routing      5 of 7 items passed, 3030 s
+           fail rules/Metal_Spacing/Metal4: 260 ...: VDD and clknet_2_3_0_clk_regs at 1794.020 1443.960 um, ...
+           fail rules/Metal_Spacing/Metal5: 80 ...: bin_data[18] and clknet_5_28_0_clk_regs at 2324.350 1523.920 um, ...
+   SIGNOFF FAIL channelizer (not signed off): 22 passed; failed: power, ir, parasitics, electrical, levels, record; open: routing, drc, lvs
+
+drc, lvs, power, ir and levels read the partition's report, which the
+partition's run had emptied when it started; they were run again with
+``--only`` once it had ended (below). The 340 spacing markers involve 139
+nets, nearly all trunk nets, against VSS (75), VDD (28) and other nets.
+
+Flat timing across both levels (``make flat-timing`` on the two sign-off
+runs' netlists and parasitics) passes in all ten sessions:
+
+.. code-block:: text
+
+   mode   corner                setup WNS   setup TNS  hold WNS    hold TNS core skew  axi skew  dig skew  core ins   axi ins   dig ins  verdict
+   func   slow_1p08V_125C_aged      0.191         0.0     0.352         0.0     0.486     0.024     0.338      3.73     3.845     1.911  PASS
+   func   fast_1p32V_m40C            2.59         0.0     0.094         0.0     0.226     0.023     0.165     1.612     1.535     0.821  PASS
+   flat-timing: PASS (10 sessions)
+
+``make scan-shift`` on the final netlists: ``SCAN SHIFT PASS channel_group:
+16 chains, 3404 flops, 10560 bits compared`` and ``SCAN SHIFT PASS
+channelizer: 88 chains, 19216 flops, 65472 bits compared``.
+``make check-floorplan-final``: every item passes at both levels.

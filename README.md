@@ -18,75 +18,89 @@ inverse FFT and weighting logic between them.
 ## Status
 
 The design is not signed off. Both levels are built by `make` from the scan
-netlist to GDS at RTL commit 063068c, the RTL freeze (see below).
+netlist to GDS at RTL commit 063068c, the RTL freeze (see below). The figures
+below come from the layouts of run `channelizer_route_3`: the partition's
+ECO again at flow commit b03ea65, and the top from synthesis at flow commit
+8bfae52.
 
-The partition's second pass (run `channel_group_route_2`, flow f24d04a) has
-its clock trunks on Metal4 and Metal5 at 0.40 um, and its whole `signoff run`
-ends SIGNOFF OPEN: 27 checks pass, and `electrical` stays open on one SRAM
-mask pin, 9 ps over its long-life slew limit (pending). `runs/signoff.csv`
-holds that run's figures.
+**Partition.** Its whole `signoff run` (with `--record`) ends SIGNOFF OPEN:
+27 checks pass (setup +0.56 ns, hold +0.14 ns, kit DRC deck with its extra
+rules 0, LVS clean, routing clean, IR and power as before), and `electrical`
+is open on six data pins of SRAM bank 0, worst 0.852 ns against the 0.595 ns
+long-life limit (pending). This ECO is a step back on that check: it put
+`sg13g2_buf_1` wire buffers in front of these pins, where the pass before
+missed on one mask pin by 9 ps.
 
-The top's second pass (run `channelizer_route_2`, flow 48dfe77) fixes what the
-first whole run found (run `channelizer_trials_2`): the SRAM supplies reach
-the grid, the SRAM clock pins have their own leaf buffers (0.037 ns of slew),
-the partitions are balanced against the top's registers, the trunk nets stay
-whole through every second detailed route, and the partitions start on row
-edges. Its whole `signoff run` was started on this layout at 09:10 and
-had not ended when this README was written. In it, lock, design, size,
-bench, coverage, equiv, structure, gatesim, antenna, mutants, rtl, placement,
-crossings, corners, power, exceptions, constrained, clocks and sdc passed;
-`grid`, `macros`, `ir` and `slack` (every mode and corner) passed every item
-but failed on their pending rows, which the fixes made stale and which are
-now removed; `routing` finds 2 open trunk nets (54 before) and one row of
-rails inside each of two partitions, `parasitics` the same two nets, and
-`electrical` 3 pins at 1.287 ns against 1.2 ns (all pending). drc, lvs,
-levels and record had not reported.
+**Top.** Its whole `signoff run` (with `--record`, 8 threads) passes lock,
+design, size, bench, coverage, equiv, structure, gatesim, antenna, mutants,
+rtl, placement, crossings, grid, slack (70 of 70, every mode and corner,
+setup +0.39 ns, hold +0.09 ns), corners, constrained, clocks, exceptions, sdc
+and macros. `parasitics` and `electrical` pass every item and failed only on
+their pending rows, which are now removed: the two open trunk nets and the
+three slew misses of the pass before are gone, and so are the rails inside
+two partitions. `routing` is open on 340 spacing markers at the trunk wires
+(pending, below). drc, lvs, power, ir and levels could not run in that run,
+because the partition's run, started at the same time, had emptied the
+partition report that they read; they were run again afterwards with
+`--only` on the same layout (results below). The kit's extra DRC rules are
+left out at the top (`[decks] extra_rules = false`), as a release run leaves
+them out above 10,000 cells: two of their decks had run for 3.6 hours each on
+the pass before without ending.
+
+In the `--only` run, power (5 of 5) and ir (2 of 2) pass; drc, lvs and levels
+were still running when this was written.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition setup, every corner | 8.51 ns, slack >= 0 | met at all five corners in both modes, worst +0.56 ns (aged slow) | `signoff run` of `channel_group`, flow f24d04a |
+| Partition setup, every corner | 8.51 ns, slack >= 0 | met at all five corners in both modes, worst +0.56 ns (aged slow) | `signoff run` of `channel_group`, run `channelizer_route_3` |
 | Partition hold, every corner | slack >= 0, fresh and aged | met, worst +0.14 ns (fresh fast) | same run |
-| Partition DRC, LVS, antennas, routing | clean | kit DRC deck 0, LVS clean, no antenna, open or short | same run |
-| Partition static IR drop | 1% of the supply | 0.10% (1.2 mV) on the workload's 19.8 mW | same run |
-| Partition clock skew and insertion | 0.7 ns, 5.1 ns | 0.43 ns, 2.22 ns at the aged slow corner | same run |
-| Partition grid current density | 70% of the LEF's DC limits | worst 23% of the 70% table (a Metal1 rail) | `scripts/current_density.py` on that run's `ir` files |
-| Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | one SRAM mask pin at 0.604 ns against its 0.595 ns long-life limit | same run, listed in `signoff/pending` |
-| Clock trunks | Metal4 and Metal5, 0.40 um | 96% of trunk wire in the partition, 97% at the top (the rest is pin access) | runs `channel_group_route_2`, `channelizer_route_2` |
-| SRAM clock slew | at most 0.2 ns | 0.036 to 0.094 ns in the partition, 0.037 ns at the top | same runs, slow corner |
-| Top level setup, flow's extraction | 8.51 ns, slack >= 0 | +0.43 ns | run `channelizer_route_2`, flow 48dfe77 |
-| Top level hold, flow's extraction | slack >= 0 | +0.10 ns after the ECO | same run |
-| Top routing | no overflow, clean | 6.3% of capacity, no routing or antenna violation | same run |
-| Top SRAM supplies | every pin on the grid | every shape connected (flow) and `grid` check items pass | same run, top sign-off run in progress |
-| FFT block acceptance | at most 256 core cycles | 256 | bench `workload`, commit 229fd47 |
-| Samples lost while out of reset | 0 | 0 | bench `workload`, commit 229fd47 |
-| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | the two whole sign-off runs above |
+| Partition DRC, LVS, antennas, routing | clean | kit DRC deck with extra rules 0, LVS clean, no antenna, open or short | same run |
+| Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | six SRAM data pins over, worst 0.852 ns against 0.595 ns | same run, listed in `signoff/pending` |
+| Partition grid current density | 70% of the LEF's DC limits | worst 23% of the 70% table (a Metal1 rail), PASS | `make current-density` on that run's `ir` files |
+| Top grid current density | 70% of the LEF's DC limits | FAIL as a check: every layer within the table (worst 25.6%, a Metal1 rail), but 2,354 VDD and 2,561 VSS Metal5 segments of the solved grid, inside the SRAMs' outlines, have no shape in the database, and the script fails on any segment it cannot match | `scripts/current_density.py` on the `ir` files of the top's `--only` run |
+| Top setup and hold, every mode and corner | slack >= 0 | +0.39 ns setup, +0.09 ns hold | `signoff run` of `channelizer`, same run |
+| Top transition and parasitics | Liberty and 1.2 ns limits, every net extracted | met; every net extracted | same run |
+| Top routing | clean | 340 spacing markers at 0.40 um trunk wires (260 Metal4, 80 Metal5); no open or short | same run, listed in `signoff/pending` |
+| Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | met in all 10 sessions (2 modes x 5 corners): worst setup +0.19 ns (aged slow), hold +0.09 ns (fresh fast), skew at most 0.49 ns (core_clk), insertion at most 3.85 ns (axi_clk) | `make flat-timing` on both sign-off runs |
+| Clock trunks | Metal4 and Metal5, 0.40 um | all 371 top trunk nets carry the rule; the partition's 203 as in `channel_group_route_2` | run `channelizer_route_3` |
+| SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | same run |
+| Top routing, flow | no overflow | 6.3% of capacity, no overflow, 0 router and antenna violations | same run |
+| Flow's own IR analysis, top, default activity | 1% of the supply | 19.6 mV on VDD, 13.3 mV on VSS (the 116 mV hot spot of the pass before is gone; cause not traced) | same run |
+| Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_3` |
+| Floorplan, corridor and keep-out | as planned | every item passes at both levels | `make check-floorplan-final`, same run |
+| FFT block acceptance | at most 256 core cycles | 256 | bench `workload` in both sign-off runs |
+| Samples lost while out of reset | 0 | 0 | same |
 | Coverage | 90% of lines and branches | partition 98.1% lines and 96.8% branches, top 98.8% and 98.1% | `signoff --only coverage`, commit ab9164b |
 | Mutants | 85% of 30, 70% of 20 control | partition 30 of 30 and 14 of 20, top 27 of 30 and 19 of 20 | `signoff --only mutants`, commit ab9164b |
-| Scan chains | at most 250 flops, domains apart | partition 16 chains of 212 to 213 flops, every chain shifts both values on the final partition netlist | `make scan-shift-channel_group`, flow f24d04a |
 | Four-state reset simulation | no control output unknown | AXI4-Lite responses and stream controls known after every reset | `make reset-x`, commit 48dfe77 |
-| Cells, whole block | about 73,000 | about 145,000 at synthesis (27,351 a partition, about 35,400 top own logic) | runs `channel_group_route_2`, `channelizer_place_1` |
+| Cells, whole block | about 73,000 | about 145,000 at synthesis (27,351 a partition, 35,389 top own logic) | the two sign-off runs |
 | Partition size at 54% utilization | 1,600 x 470 um planned | 1,600 x 684 um | run `channel_group_place_2` |
-| Die | near 1.4:1, partitions at 54% | 4,091 x 2,922 um (1.4:1), corridor 944 um, keep-out at 35% and 60% | run `channelizer_place_1` |
+| Die | near 1.4:1, partitions at 54% | 4,091 x 2,922 um (1.4:1), corridor 944 um | `make check-floorplan-final` |
 
 Open items, with their figures and causes, are listed in `signoff/pending`.
 The main ones:
 
-- The top's whole sign-off run on its second pass is to be read to its end,
-  and every failure it finds listed. Its figures are not yet in
-  `runs/signoff.csv`.
-- The top still has 2 open trunk nets and two rows of rails inside
-  partitions (routing, pending); neither cause is traced yet.
-- The flow's IR analysis of the top shows up to 116 mV on VSS (9.7%) with
-  its default activity in the rails beside the monitor keep-out, whose cut
-  rails are fed from one TopMetal1 strap only; sign-off's `ir` check, with
-  the workload's activity, passes.
-- One SRAM mask pin in the partition misses its long-life slew limit by 9 ps,
-  because the flow's extraction reads lower than sign-off's maximum RC.
-- Not yet run on the final pair of layouts: the top's scan shift, flat timing
-  across both levels, the top's current density and floorplan check on the
-  final database (`make own-checks`), and a whole `make signoff`. The
-  partition's scan shift, current density and the four-state reset
-  simulation were run.
+- Top routing: the router changed the wires of 363 of the 371 trunk nets in
+  the antenna round and in the ECO, with the trunks' rule taken off, and
+  `trunk_guard.tcl` routed them all again under the rule in the routed
+  design; that left 340 spacing markers which the router does not see. The
+  pass before, whose trunks came from the first detailed route, had none of
+  these but two open trunks. Why the top's router rewrites nearly every trunk
+  (the partition's rewrote none) is not traced.
+- The top's current-density check fails on its own rule: Metal5 segments of
+  the solved grid inside the SRAMs (macro pin shapes, not in the database's
+  supply wires) cannot be matched to a shape. Every matched layer is within
+  the table. The script needs to read the macros' pin shapes.
+- Partition slew: the ECO's slew repair drives six SRAM data pins through
+  `sg13g2_buf_1` wire buffers on long routes. The next ECO needs stronger
+  buffers there and a check of slew on its own extraction after routing.
+- The comment in `flow/scripts/channelizer_tapcell.tcl` says 27 rows ran
+  through the partitions; `cut_rows` left 27 rows whole, and 25 of them
+  crossed a partition. The comment is left as it is until the floorplan is
+  built again, since the floorplan stage is stamped by its scripts' content.
+- `route_antennas.tcl` (partition) and `antenna_rounds.tcl` with
+  `trunk_guard.tcl` (top and both ECOs) hold the same antenna loop twice; the
+  partition moves to the guarded one when it is next routed.
 - The design is about twice the requirements' cell estimate, so the partition
   and the die are larger than the plan's, which needs the same review again.
 - Surviving mutants that the top ports cannot show: at the partition a
@@ -96,6 +110,8 @@ The main ones:
   withdrawn-request pulse that only an AXI reset can cause.
 - The four-state simulation cannot show an unknown on the stream outputs,
   because Icarus takes an unknown `if` condition as false.
+- A whole `make signoff` from a clean checkout has not been run; the figures
+  above come from the stage-by-stage build of the same commits.
 - After a fix to `scan_stitch.tcl` (commit a635dcb), the
   partition's placement stamp in `build/` was renewed by hand instead of
   placing it again: the new chain-end rule gives the same order for every
