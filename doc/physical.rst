@@ -253,6 +253,13 @@ the top's tracks. A partition that starts inside a row leaves that row's
 supply rails touching its Metal1 obstruction. The three channels are hard
 placement blockages.
 
+``cut_rows`` keeps a row whole when the row already holds placed cells
+(ODB-0386), and the hub and read registers are placed before it runs, so 25
+rows ran on through ``u_group1`` and ``u_group2`` with their rails.
+``channelizer_tapcell.tcl`` (the top's ``TAPCELL_TCL``) cuts every row that
+still crosses a block after ``cut_rows``, with a 2 um side halo, and fails if
+one still does.
+
 The macros and the keep-out are placed by ``channelizer_macros.tcl``, which
 finds each object by its master or instance name:
 
@@ -570,17 +577,30 @@ diodes. After detailed routing, ``route_antennas.tcl`` repairs the antennas
 that are left, in at most five rounds. A second detailed route on a routed
 block reads the trunk wires under their non-default rule as violations, rips
 them up and leaves some of them open, so the trunk nets go without their rule
-while the router runs again and get it back after. Fill cells
+while the router runs again and get it back after. At the top the rounds run
+in ``antenna_rounds.tcl`` through ``trunk_guard.tcl``, which also reads every
+trunk wire before and after the router and routes a changed trunk again from
+nothing under its rule (see the ECO below); the partition still uses
+``route_antennas.tcl``, without that check. Fill cells
 (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap) are placed after detailed
 routing. The final report stops before the stock script opens its GUI, which
 hangs without a display.
 
 Hold is met again on the routed database by ``eco_hold.tcl``. It reads the
 extracted parasitics, takes the fill out, buffers any scan port still without
-a buffer, repairs slew with the level's margin and hold with a 0.10 ns margin,
-and legalizes only the new and resized cells. No trunk net and no cell on one
-is changed, and the trunk nets go without their rule while the router runs, so
-that their wires are taken as they stand. The wires of every net of a new,
+a buffer, repairs slew 20% inside each limit (``ECO_SLEW_MARGIN``; sign-off's
+maximum-RC corner reads 1.12 times the nominal capacitance that the flow
+extracts) and hold with a 0.10 ns margin, and legalizes only the new and
+resized cells. No trunk net and no cell on one is changed. The router runs
+through ``route_keeping_trunks`` (``trunk_guard.tcl``): the trunk nets go
+without their rule while it runs, so that their wires are taken as they
+stand, and every trunk wire is compared before and after; a trunk that the
+router changed (it had left two of them open on the second routed top) is
+routed again from nothing under its rule with the rule taken off the others,
+up to three rounds, and the script fails if one is still changed. On the
+third routed top the router changed 363 of 371 trunks in its first pass, and
+rerouting them in the routed design left 340 spacing markers that sign-off
+finds and the router does not (run ``channelizer_route_3``); this is open. The wires of every net of a new,
 moved or resized cell are destroyed and rerouted incrementally, antennas are
 repaired, fill is placed again, and the ``eco`` variant is written, whose
 final report, netlist, SPEF and GDS are the level's results.
