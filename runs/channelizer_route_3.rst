@@ -181,3 +181,32 @@ runs' netlists and parasitics) passes in all ten sessions:
 16 chains, 3404 flops, 10560 bits compared`` and ``SCAN SHIFT PASS
 channelizer: 88 chains, 19216 flops, 65472 bits compared``.
 ``make check-floorplan-final``: every item passes at both levels.
+
+The top's checks that could not read the partition's report were run again
+on the same layout with ``signoff run --only power,ir,drc,lvs,levels`` (8
+threads, its own output folder):
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 519 s
+   PASS  ir           2 of 2 items passed, 1281 s
+   FAIL  lvs          12 of 13 items passed, 2532 s
+           fail pending/*: nothing fails under the pending row channelizer:lvs:*: remove the row
+   OPEN  drc          3 of 13 items passed, 4048 s
+           fail rule/M4.b: 234 ... at (2265.89, 1599.36) ...
+           fail rule/M4.e: 49 ...
+           fail rule/M5.b: 61 ...
+           fail rule/M5.e: 26 ...
+           fail rule/NW.b1: 29 ... at (891.18, 1685.88) ...
+           fail rule/metal1_drw_Offgrid: 160 ... at (1507.08, 1753.70) ...
+           fail rule/topmetal1_drw_Offgrid: 16 ... at (1378.10, 1676.52) ...
+           fail rule/topmetal2_drw_Offgrid: 44 ... at (1508.86, 1671.28) ...
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail channel_group: build/signoff/channel_group/report.json says OPEN [open: listed at the block's level]
+   figures: power_mw=161.26
+
+The top's grid current density (``scripts/current_density.py`` on this run's
+``ir`` files) finds every matched layer within the 70% table, worst 25.6% on
+a Metal1 rail, and fails on 2,354 VDD and 2,561 VSS Metal5 segments inside
+the SRAMs that it cannot match to a shape of the database.

@@ -47,8 +47,13 @@ left out at the top (`[decks] extra_rules = false`), as a release run leaves
 them out above 10,000 cells: two of their decks had run for 3.6 hours each on
 the pass before without ending.
 
-In the `--only` run, power (5 of 5) and ir (2 of 2) pass; drc, lvs and levels
-were still running when this was written.
+In the `--only` run, power (5 of 5, 161.3 mW with the partitions' own
+figures), ir (2 of 2) and lvs (12 of 13; the one failure is its now stale
+pending row, removed) pass, `levels` is open because the partition is open,
+and `drc` (main rules) finds 370 Metal4 and Metal5 spacing markers at the
+rerouted trunks, 29 N-well spacing markers (NW.b1) beside the overlap buffer
+SRAM, and 220 off-grid shapes at the edges of the monitor keep-out's grid cut
+(pending).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -60,6 +65,7 @@ were still running when this was written.
 | Top grid current density | 70% of the LEF's DC limits | FAIL as a check: every layer within the table (worst 25.6%, a Metal1 rail), but 2,354 VDD and 2,561 VSS Metal5 segments of the solved grid, inside the SRAMs' outlines, have no shape in the database, and the script fails on any segment it cannot match | `scripts/current_density.py` on the `ir` files of the top's `--only` run |
 | Top setup and hold, every mode and corner | slack >= 0 | +0.39 ns setup, +0.09 ns hold | `signoff run` of `channelizer`, same run |
 | Top transition and parasitics | Liberty and 1.2 ns limits, every net extracted | met; every net extracted | same run |
+| Top DRC and LVS | clean | LVS clean; kit DRC main rules: 370 Metal4/Metal5 spacing, 29 NW.b1, 220 off-grid (extra rules not run) | `signoff run --only power,ir,drc,lvs,levels` on the same layout, listed in `signoff/pending` |
 | Top routing | clean | 340 spacing markers at 0.40 um trunk wires (260 Metal4, 80 Metal5); no open or short | same run, listed in `signoff/pending` |
 | Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | met in all 10 sessions (2 modes x 5 corners): worst setup +0.19 ns (aged slow), hold +0.09 ns (fresh fast), skew at most 0.49 ns (core_clk), insertion at most 3.85 ns (axi_clk) | `make flat-timing` on both sign-off runs |
 | Clock trunks | Metal4 and Metal5, 0.40 um | all 371 top trunk nets carry the rule; the partition's 203 as in `channel_group_route_2` | run `channelizer_route_3` |
@@ -91,6 +97,11 @@ The main ones:
   the solved grid inside the SRAMs (macro pin shapes, not in the database's
   supply wires) cannot be matched to a shape. Every matched layer is within
   the table. The script needs to read the macros' pin shapes.
+- Top DRC beyond the trunks: cells start 2 um from the overlap buffer SRAM,
+  which leaves under 1.8 um of P-well between the N-wells (29 NW.b1), and the
+  grid cut around the monitor keep-out leaves shapes off the 5 nm grid (220).
+  Both need the floorplan built again: a wider row halo beside the SRAMs and
+  a keep-out cut on the grid.
 - Partition slew: the ECO's slew repair drives six SRAM data pins through
   `sg13g2_buf_1` wire buffers on long routes. The next ECO needs stronger
   buffers there and a check of slew on its own extraction after routing.
