@@ -170,8 +170,9 @@ match nothing, macro legality, supply connections, each seen to fail on a
 faulty constraint file), holds it to the floorplan and scan targets with
 `scripts/check_floorplan.tcl` (seen to fail on a turned bank), and runs
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. A whole CI run took 31 minutes on a clean clone at commit 33da268,
-with four threads while the flow ran beside it.
+netlist. A whole CI run took 23 minutes on a clean clone at commit 108603c
+(`.ci/run` with an empty HOME, eight threads, at low priority beside the
+sign-off runs).
 
 `make signoff` builds both levels to GDS through their ECO, runs the whole
 `signoff run` of the partition and then of the top, and the project's own
