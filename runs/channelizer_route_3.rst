@@ -42,6 +42,9 @@ levels and the top from placement now repair slew 20% inside each limit.
 The partition's ECO
 -------------------
 
+.. image:: images/channel_group_route_3.png
+   :width: 600
+
 .. code-block:: text
 
    eco_hold: 203 trunk nets and 642 cells on them kept

@@ -92,14 +92,14 @@ slow_1p08V_125C_aged = "build/flow/abstract/channel_group/channel_group_slow_1p0
 fast_1p32V_m40C = "build/flow/abstract/channel_group/channel_group_fast_1p32V_m40C.lib"
 fast_1p32V_m40C_aged = "build/flow/abstract/channel_group/channel_group_fast_1p32V_m40C_aged.lib"
 
-# The workload ends with blocks sent at 100 MHz to measure the FFT's block
-# time, so its activity is taken only up to that point.
 # The kit's extra DRC rules are left out, as a release run leaves them out
 # for a design of over 10,000 cells: on the routed top, two of their decks had
 # run for 3.6 hours each without ending. The main rules run in full.
 [decks]
 extra_rules = false
 
+# The workload ends with blocks sent at 100 MHz to measure the FFT's block
+# time, so its activity is taken only up to that point.
 [power]
 workload = "test=workload"
 to_ns = "burst_start_ns"

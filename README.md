@@ -60,6 +60,7 @@ SRAM, and 220 off-grid shapes at the edges of the monitor keep-out's grid cut
 | Partition setup, every corner | 8.51 ns, slack >= 0 | met at all five corners in both modes, worst +0.56 ns (aged slow) | `signoff run` of `channel_group`, run `channelizer_route_3` |
 | Partition hold, every corner | slack >= 0, fresh and aged | met, worst +0.14 ns (fresh fast) | same run |
 | Partition DRC, LVS, antennas, routing | clean | kit DRC deck with extra rules 0, LVS clean, no antenna, open or short | same run |
+| Partition static IR drop | 1% of the supply | 0.10% (1.21 mV on VSS) on the workload's 19.8 mW | same run |
 | Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | six SRAM data pins over, worst 0.852 ns against 0.595 ns | same run, listed in `signoff/pending` |
 | Partition grid current density | 70% of the LEF's DC limits | worst 23% of the 70% table (a Metal1 rail), PASS | `make current-density` on that run's `ir` files |
 | Top grid current density | 70% of the LEF's DC limits | FAIL as a check: every layer within the table (worst 25.6%, a Metal1 rail), but 2,354 VDD and 2,561 VSS Metal5 segments of the solved grid, inside the SRAMs' outlines, have no shape in the database, and the script fails on any segment it cannot match | `scripts/current_density.py` on the `ir` files of the top's `--only` run |
@@ -74,6 +75,7 @@ SRAM, and 220 off-grid shapes at the edges of the monitor keep-out's grid cut
 | Flow's own IR analysis, top, default activity | 1% of the supply | 19.6 mV on VDD, 13.3 mV on VSS (the 116 mV hot spot of the pass before is gone; cause not traced) | same run |
 | Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_3` |
 | Floorplan, corridor and keep-out | as planned | every item passes at both levels | `make check-floorplan-final`, same run |
+| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | the two whole sign-off runs of run `channelizer_route_3` |
 | FFT block acceptance | at most 256 core cycles | 256 | bench `workload` in both sign-off runs |
 | Samples lost while out of reset | 0 | 0 | same |
 | Coverage | 90% of lines and branches | partition 98.1% lines and 96.8% branches, top 98.8% and 98.1% | `signoff --only coverage`, commit ab9164b |
