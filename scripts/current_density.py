@@ -18,17 +18,22 @@ TOLERANCE_UM = 0.005
 
 # The dump takes each supply net's special wires and the supply pins of every
 # instance, because the solver also carries current through the macros' and
-# partitions' pins and through the cells' own pin shapes.
+# partitions' pins and through the cells' own pin shapes. It also writes the
+# metal shapes of each via as pads, since a via stack may hold a layer that no
+# wire of the grid covers.
 SHAPES_TCL = r"""
 read_db $::env(DENSITY_ODB)
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set out [open $::env(DENSITY_SHAPES) w]
 puts $out "kind,net,layer,x0,y0,x1,y1,cuts"
-proc box_line {kind net layer box cuts} {
+proc rect_line {kind net layer x0 y0 x1 y1 cuts} {
   set um $::micron
   return [format "%s,%s,%s,%.4f,%.4f,%.4f,%.4f,%d" $kind $net $layer \
-    [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}] [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um}] $cuts]
+    [expr {$x0 / $um}] [expr {$y0 / $um}] [expr {$x1 / $um}] [expr {$y1 / $um}] $cuts]
+}
+proc box_line {kind net layer box cuts} {
+  return [rect_line $kind $net $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $cuts]
 }
 foreach name [split $::env(DENSITY_NETS) ,] {
   set net [$block findNet $name]
@@ -48,11 +53,15 @@ foreach name [split $::env(DENSITY_NETS) ,] {
       }
       set cuts 0
       set cut_layer ""
+      lassign [$box getViaXY] x y
       foreach shape [$via getBoxes] {
         set layer [$shape getTechLayer]
         if {[$layer getType] eq "CUT"} {
           incr cuts
           set cut_layer [$layer getName]
+        } elseif {[$layer getType] eq "ROUTING"} {
+          puts $out [rect_line pad $name [$layer getName] [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+            [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}] 0]
         }
       }
       puts $out [box_line via $name $cut_layer $box $cuts]
@@ -150,6 +159,7 @@ def read_shapes(path, nets):
     wires = defaultdict(Shapes)
     cells = defaultdict(Shapes)
     vias = defaultdict(Shapes)
+    pads = defaultdict(Shapes)
     counts = defaultdict(int)
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
@@ -166,13 +176,15 @@ def read_shapes(path, nets):
                 wires[(net, layer)].add(box)
             elif kind == "cell":
                 cells[(net, layer)].add(box)
+            elif kind == "pad":
+                pads[(net, layer)].add(box)
             else:
                 raise Refusal(f"{path}: unknown shape kind {kind}")
             counts[net] += 1
     for net in nets:
         if counts[net] == 0:
             raise Refusal(f"{path}: net {net} has no shapes")
-    return wires, cells, vias
+    return wires, cells, vias, pads
 
 
 def wire_width(shapes, x0, y0, x1, y1):
@@ -234,7 +246,16 @@ def via_cuts(shapes, points):
     return None if best is None else best[1]
 
 
-def check_net(path, net, limits, cut_between, wires, cells, vias):
+def via_between(shapes, x0, y0, x1, y1):
+    """Fewest cuts of the vias that overlap the box spanned by the two nodes"""
+    low_x, high_x, low_y, high_y = min(x0, x1), max(x0, x1), min(y0, y1), max(y0, y1)
+    cuts = [box[4] for box in shapes.touching(x0, y0, x1, y1)
+            if box[0] - TOLERANCE_UM <= high_x and box[2] + TOLERANCE_UM >= low_x
+            and box[1] - TOLERANCE_UM <= high_y and box[3] + TOLERANCE_UM >= low_y]
+    return min(cuts, default=None)
+
+
+def check_net(path, net, limits, cut_between, wires, cells, vias, pads):
     """Worst ratio, count over the limit and count of segments by layer and part"""
     worst = {}
     over = defaultdict(int)
@@ -265,6 +286,15 @@ def check_net(path, net, limits, cut_between, wires, cells, vias):
                 if found is None:
                     part = "cell pins"
                     found = wire_width(cells[(net, layer)], x0, y0, x1, y1)
+
+                # Try the via stack pads
+                # Judge a segment that no wire holds at the width of the via
+                # pad that holds it. The stacks from the top's TopMetal2 straps
+                # onto the SRAMs' Metal4 pins have no Metal5 wire, so the solver
+                # joins their Via4 and TopVia1 arrays across the Metal5 pads.
+                if found is None:
+                    part = "via pads"
+                    found = wire_width(pads[(net, layer)], x0, y0, x1, y1)
                 if found is None or found[0] <= 0.0:
                     unmatched.append(f"{layer} ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
                     continue
@@ -277,6 +307,15 @@ def check_net(path, net, limits, cut_between, wires, cells, vias):
                 layer = cut_between[pair]
                 part = "grid"
                 cuts = via_cuts(vias[(net, layer)], [(x0, y0), (x1, y1)])
+
+                # Try a via between the nodes
+                # Take the fewest cuts of the vias between the two nodes when
+                # neither node lies on a via. The solver may join a via to the
+                # nearest node of each wire a few microns away, as it does for
+                # some TopVia2 where the top's straps cross.
+                if not cuts:
+                    part = "between nodes"
+                    cuts = via_between(vias[(net, layer)], x0, y0, x1, y1)
                 if not cuts:
                     unmatched.append(f"{layer} at ({x0:.2f}, {y0:.2f})")
                     continue
@@ -324,7 +363,7 @@ def main():
         arguments.work.mkdir(parents=True, exist_ok=True)
         shapes = arguments.work / "shapes.csv"
         dump_shapes(arguments.odb, arguments.nets, shapes, arguments.openroad)
-        wires, cells, vias = read_shapes(shapes, set(arguments.nets))
+        wires, cells, vias, pads = read_shapes(shapes, set(arguments.nets))
 
         # Judge every segment and via of each net
         # Segments that lie only in a cell's own pin shapes are listed apart
@@ -334,19 +373,19 @@ def main():
         for net in arguments.nets:
             path = arguments.ir / f"{net}.current.csv"
             print(f"current_density: {path}", flush=True)
-            worst, over, segments, unmatched = check_net(path, net, limits, cut_between, wires, cells, vias)
-            for part in ("grid", "cell pins"):
+            worst, over, segments, unmatched = check_net(path, net, limits, cut_between, wires, cells, vias, pads)
+            for part in ("grid", "via pads", "between nodes", "cell pins"):
                 for layer in limits:
                     key = (layer, part)
                     if key not in segments:
                         continue
                     ratio, density, where = worst[key]
                     unit = limits[layer][2]
-                    if part == "grid":
+                    if part != "cell pins":
                         verdict = "PASS" if over[key] == 0 else "FAIL"
                         failures += verdict == "FAIL"
                         worst_grid = max(worst_grid, ratio)
-                        label = layer
+                        label = layer if part == "grid" else f"{layer} {part}"
                     else:
                         verdict = "INFO"
                         label = f"{layer} cell pins"
