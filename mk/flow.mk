@@ -37,8 +37,8 @@ CHANNELIZER_RTL = $(CHANNEL_GROUP_RTL) $(wildcard $(ROOT)/rtl/top/*.sv)
 # (fastroute.tcl) in the database, so they belong to the floorplan.
 channelizer_CTS_SCRIPTS = $(ROOT)/flow/constraints/channelizer_cts.sdc $(ROOT)/flow/scripts/channelizer_pre_cts.tcl $(ROOT)/flow/scripts/channelizer_post_cts.tcl \
                           $(ROOT)/flow/scripts/channelizer_sram_clocks.tcl
-channelizer_ROUTE_SCRIPTS = $(ROOT)/flow/scripts/channelizer_boundary_diodes.tcl $(ROOT)/flow/scripts/antenna_rounds.tcl \
-                            $(ROOT)/flow/scripts/trunk_guard.tcl
+ROUTE_SCRIPTS = $(ROOT)/flow/scripts/antenna_rounds.tcl $(ROOT)/flow/scripts/trunk_guard.tcl
+channelizer_ROUTE_SCRIPTS = $(ROOT)/flow/scripts/channelizer_boundary_diodes.tcl
 channelizer_FINISH_INPUTS = $(FLOW_WORK)/results/ihp-sg13g2/channel_group/eco/6_final.gds
 FLOOR_SCRIPTS = $(ROOT)/flow/scripts/make_tracks.tcl $(ROOT)/flow/scripts/fastroute.tcl \
                 $(ROOT)/flow/scripts/scan_replace.tcl $(ROOT)/flow/scripts/read_registers.tcl
@@ -80,10 +80,10 @@ $(FLOW_STAMPS)/$(1).cts.hash: FORCE
 	  $($(1)_CTS_SCRIPTS)
 
 $(FLOW_STAMPS)/$(1).route.hash: FORCE
-	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Routing Finish $(ROOT)/flow/scripts/route_antennas.tcl $($(1)_ROUTE_SCRIPTS)
+	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Routing Finish $(ROUTE_SCRIPTS) $($(1)_ROUTE_SCRIPTS)
 
 $(FLOW_STAMPS)/$(1).finish.hash: FORCE
-	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Finish ECO $(ROOT)/flow/scripts/final_reports.tcl $($(1)_FINISH_INPUTS)
+	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Finish ECO $(ROOT)/flow/scripts/final_reports.tcl $(ROOT)/flow/scripts/trunk_guard.tcl $($(1)_FINISH_INPUTS)
 
 $(FLOW_STAMPS)/$(1).eco.hash: FORCE
 	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk ECO "" $(ROOT)/flow/scripts/eco_hold.tcl $(ROOT)/flow/scripts/trunk_guard.tcl \

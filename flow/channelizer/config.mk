@@ -89,8 +89,7 @@ export BLOCK_LATENCY_VIEW = $(BLOCK_SLOW_VIEWS)
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/scripts/channelizer_boundary_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # The antenna rounds after detailed routing run in antenna_rounds.tcl, which
-# takes the trunks' rule off while the router runs again and routes again
-# any trunk that the router changed.
+# keeps the clock trunks at their full width (trunk_guard.tcl).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/antenna_rounds.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
@@ -110,5 +109,9 @@ export ECO_HOLD_MARGIN = 0.10
 # and 10% left one SRAM mask pin of the partition and three pins of the top
 # over their limits.
 export ECO_SLEW_MARGIN = 20
+# The slew repair's new nets are timed without wire, so its smallest buffers
+# are left out: sg13g2_buf_1 wire buffers that it put in front of the
+# partition's SRAM data pins drove routes 43% over their limit.
+export ECO_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 export SCAN_PORT_BUFFER = sg13g2_buf_2

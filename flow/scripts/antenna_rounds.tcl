@@ -1,11 +1,8 @@
-# Antenna repair after detailed routing, keeping the clock trunks
-#
-# Diodes are added and routed until the check is clean. The router runs
-# through route_keeping_trunks (trunk_guard.tcl), which takes the trunks'
-# rule off while it runs and routes again any trunk that it changed.
-# route_antennas.tcl, which the partition still uses, takes the rule off but
-# does not check the trunks afterwards.
+# Antenna repair after detailed routing
 
+# Diodes are added and routed until the check is clean. The router runs
+# through route_keeping_trunks (trunk_guard.tcl), so that the clock trunks
+# keep their wires and their full width.
 source $::env(PROJECT)/flow/scripts/trunk_guard.tcl
 if {![info exists ::all_args]} {
   error "antenna_rounds: the detailed router's arguments are not set"

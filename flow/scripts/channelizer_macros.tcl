@@ -75,8 +75,11 @@ for {set index 0} {$index < 3} {incr index} {
 
 # Monitor keep-out
 set keepout_size 150.0
-set keepout_x [expr {0.35 * $die_width}]
-set keepout_y [expr {0.60 * $die_height}]
+# Its centre is taken to 0.01 um, so that its edges and the ends of the supply
+# stripes that stop at them lie on the kit's 5 nm grid: unrounded, at
+# x 1,356.864 um, the rails ended off the grid.
+set keepout_x [expr {round(0.35 * $die_width * 100.0) / 100.0}]
+set keepout_y [expr {round(0.60 * $die_height * 100.0) / 100.0}]
 set keepout_left [expr {$keepout_x - $keepout_size / 2.0}]
 set keepout_right [expr {$keepout_x + $keepout_size / 2.0}]
 set keepout_bottom [expr {$keepout_y - $keepout_size / 2.0}]

@@ -1,17 +1,21 @@
 # Rows of the top around its macros and partitions
 #
 # cut_rows leaves a row whole when it holds placed cells (ODB-0386), and the
-# hub and read registers are placed before it runs: on the routed top, 27
+# hub and read registers are placed before it runs: on the routed top, 25
 # rows ran through u_group1 and u_group2, so their Metal1 rails crossed the
 # partitions' obstructions. Every row that still crosses a block after
-# cut_rows is cut here around each block it crosses, with a 2 um side halo
-# as cut_rows leaves, and the script fails if a row still crosses a block
-# afterwards. The registers stand west of the partitions, outside the cuts.
+# cut_rows is cut here around each block it crosses, and the script fails if
+# a row still crosses a block afterwards. The registers stand west of the
+# partitions, outside the cuts.
+#
+# Rows stop 4 um from a block's side: at 2 um, the P-well between the
+# overlap buffer SRAM's N-well and the first cells' N-well was under the
+# 1.8 um of rule NW.b1.
 
-cut_rows
+cut_rows -halo_width_x 4.0
 
 set block [ord::get_db_block]
-set halo_x [ord::microns_to_dbu 2.0]
+set halo_x [ord::microns_to_dbu 4.0]
 set min_width [ord::microns_to_dbu 4.8]
 
 proc blocks_in_row {blocks row halo_x} {

@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
 
 # Keep the clock trunks as they are
 # No trunk net or cell on one is changed by the repair, and the detailed
-# router runs through route_keeping_trunks (trunk_guard.tcl), which routes
-# again any trunk that the router changed.
+# router runs through route_keeping_trunks (trunk_guard.tcl), which gives
+# the trunks back their own wires at full width.
 source $::env(PROJECT)/flow/scripts/trunk_guard.tcl
 set trunk_nets [trunk_nets $block]
 set trunk_cells [dict create]
@@ -49,7 +49,26 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} {
 } elseif {[info exists ::env(SLEW_MARGIN)]} {
   set slew_args [list -slew_margin $::env(SLEW_MARGIN)]
 }
+# The nets that the repair makes have no extracted wire and are timed as if
+# they had none, so a small buffer can be chosen to drive what the router then
+# draws long: on the partition, sg13g2_buf_1 wire buffers in front of SRAM data
+# pins came out 43% over the slow corner's limit at sign-off. The cells that
+# the level names in ECO_REPAIR_DONT_USE are kept out of this repair.
+set eco_dont_use {}
+if {[info exists ::env(ECO_REPAIR_DONT_USE)]} {
+  foreach name $::env(ECO_REPAIR_DONT_USE) {
+    set cells [get_lib_cells -quiet */$name]
+    if {[llength $cells] == 0} {
+      error "eco_hold: no library cell $name for ECO_REPAIR_DONT_USE"
+    }
+    lappend eco_dont_use {*}$cells
+  }
+  set_dont_use $eco_dont_use
+}
 repair_design {*}$slew_args
+if {[llength $eco_dont_use] > 0} {
+  unset_dont_use $eco_dont_use
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
 
 # Pad the endpoints that the repair left under the margin

@@ -27,5 +27,11 @@ foreach pin $sram_clocks {
 }
 puts "final: reports written to $report"
 
+# Trunk wire widths
+source $::env(PROJECT)/flow/scripts/trunk_guard.tcl
+dict for {width length} [trunk_widths [ord::get_db_block]] {
+  puts [format "final: trunk wire on Metal4 and Metal5 at %s um: %.0f um" $width $length]
+}
+
 # Stop before the stock script opens the GUI, which hangs without a display
 exit
