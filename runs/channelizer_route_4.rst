@@ -1,0 +1,148 @@
+Both levels, fourth routed pass: trunks at full width
+=====================================================
+
+Both levels were built again by ``make`` at RTL commit 063068c and flow
+commit 33bb466, with eight threads: the partition from global routing, the
+top from synthesis (the partition's abstract changed). Sign-off ran on each
+level in turn, the partition's first.
+
+Traces on the third pass
+------------------------
+
+**What the router does to the trunks.** A probe on the third pass's routed
+top (``base/5_route.odb``) read every trunk wire's shapes, took the
+``clock_trunk`` rule off and ran the detailed router once more, as the
+antenna rounds and the ECO do. The router kept every trunk's centre lines
+and vias, but wrote 349 of the 371 trunk nets back at 0.20 um:
+
+.. code-block:: text
+
+   NET clk before 14 after 14
+     - ('Metal4', 'W', 1969240, 640, 1969640, 540200)
+     + ('Metal4', 'W', 1969340, 640, 1969540, 540200)
+
+The earlier guard compared the wire's encoding, saw every such trunk as
+changed and routed them all again from nothing in the routed design. Those
+fresh routes are where the 340 spacing markers came from: a spacing scan of
+the trunks' Metal4 and Metal5 shapes against every other net's wires finds
+225 conflicts under 0.21 um on the third pass's final top, most of them
+between two trunks routed again in the same round.
+
+The partition's antenna round had taken the rule off in the same way, and
+measured by drawn width, all 27,717 um of its Metal4 and Metal5 trunk wire
+was 0.20 um in the third pass. The 96% at 0.40 um given in
+:doc:`channel_group_route_2` did not measure the drawn width.
+
+**Fix.** ``trunk_guard.tcl`` now copies each trunk wire into its net's global
+wire before the router runs (the detailed router neither reads nor writes
+it), compares centre lines and vias afterwards, and gives back the copy at
+full width where they are unchanged. Only a trunk whose paths the router
+really changed is routed again. On the third pass's routed top, with the
+antenna round's router settings, all 371 trunk wires came back identical to
+the first route, with no spacing conflict in the scan. Both levels now use
+the guard in their antenna rounds, and the final report gives the trunk wire
+by drawn width. The probe and the spacing scan are scratch scripts of this
+investigation and are not part of the flow.
+
+**Partition slew.** The ECO's ``repair_design`` warned EST-0027: its new nets
+have no extracted wire and are timed as if they had none, so it chose
+``sg13g2_buf_1`` for wire buffers that then drove long routes. The ECO now
+leaves ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out of its slew repair
+(``ECO_REPAIR_DONT_USE``), and the ten wire buffers are ``sg13g2_buf_8``.
+
+**Top floorplan.** Rows now stop 4 um from every block (they start at
+894.72 um beside the overlap buffer SRAM, which ends at 890.29 um), and the
+keep-out's centre is taken to 0.01 um. A floorplan built with the new scripts
+has no supply shape off the 5 nm grid.
+
+The partition
+-------------
+
+.. image:: images/channel_group_route_4.png
+   :width: 600
+
+.. code-block:: text
+
+   trunk_guard: round 0, 203 trunk wires given back at full width, 0 trunk nets changed by the router:
+   antenna_rounds: 1 rounds, 0 trunk nets routed again
+   final: trunk wire on Metal4 and Metal5 at 0.40 um: 27771 um
+   [INFO RSZ-0034] Found 16 slew violations.
+   [INFO RSZ-0038] Inserted 10 buffers in 17 nets.
+   trunk_guard: round 0, 203 trunk wires given back at full width, 0 trunk nets changed by the router:
+   final: trunk wire on Metal4 and Metal5 at 0.40 um: 27771 um
+
+The whole ``signoff run`` (with ``--record``, four threads):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 903 s
+           fail rules/Metal_Spacing/Metal5: 2 ...: clknet_0_capture_clk and u_transpose_bank/net13387 at 195.147 564.320 um, ...
+   FAIL  electrical   31 of 32 items passed, 1911 s
+           fail pending/slew/*: nothing fails under the pending row channel_group:electrical:slew/*: remove the row
+   PASS  slack        70 of 70 items passed, 1914 s
+   PASS  ir           2 of 2 items passed, 2065 s
+   FAIL  drc          3 of 5 items passed, 4807 s
+           fail rule/M5.b: 1 ... at (195.15, 564.32) in channel_group
+           fail rule/M5.e: 1 ... at (195.15, 564.32) in channel_group
+   SIGNOFF FAIL channel_group (not signed off): 25 passed; failed: routing, drc, electrical
+
+Every pin now meets its slew limit: the worst is
+``u_transpose_bank/u_bank1/u_macro/A_DIN[33]`` at 0.586 ns against 0.595 ns
+at the aged slow corner, so the pending row was removed. LVS, the other
+checks and the kit's DRC deck with its extra rules pass, apart from one
+conflict.
+
+That conflict is a Metal5 wire of ``u_transpose_bank/net13387``, one of the
+nets that the ECO routed again, 0.12 um from the 0.40 um trunk
+``clknet_0_capture_clk``. In a detailed route after the first, the router
+takes a routed trunk wire at the default 0.20 um whatever rule the net
+carries, and keeps new wires 0.21 um from that. Three ways around it were
+tried on the partition's final database, each routing only this net again
+with three threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunks during the route
+     - Result
+   * - A rule of 0.40 um width and 0.21 um spacing
+     - trunks kept exactly; the net again 0.12 um from the trunk
+   * - A rule of 0.40 um width and 0.34 um spacing, or their own rule (0.42 um)
+     - 59 violations against the routed design that the router did not
+       clear; stopped
+   * - Made special, with their shapes drawn as obstructions
+     - DRT-0218 (guide not connected) on the clock nets; stopped
+
+So the guard keeps the trunks' width, but not yet other nets clear of it; the
+conflict is listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third pass
+     - This pass
+   * - Global-route usage, overflow
+     - 21%, none
+     - 20.6%, none
+   * - Worst setup and hold, flow's extraction, after the ECO
+     - +0.51 ns, +0.14 ns
+     - +0.50 ns, +0.14 ns
+   * - Worst setup and hold, sign-off
+     - +0.56 ns, +0.14 ns
+     - +0.56 ns, +0.14 ns
+   * - Trunk wire on Metal4 and Metal5 at 0.40 um
+     - none (27,717 um at 0.20 um)
+     - 27,771 um, all of it
+   * - Worst slew, aged slow corner, sign-off
+     - 0.852 ns (6 pins over 0.595 ns)
+     - 0.586 ns (none over)
+   * - Metal spacing, sign-off routing and DRC
+     - clean
+     - one conflict (2 routing, 2 DRC markers)
+   * - Design area, utilization (flow's count)
+     - 679,166 um2, 63%
+     - 679,304 um2, 63%
+   * - Static IR drop, sign-off
+     - 0.10%
+     - 0.10% (1.21 mV on VSS)

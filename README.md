@@ -23,13 +23,17 @@ below come from the layouts of run `channelizer_route_3`: the partition's
 ECO again at flow commit b03ea65, and the top from synthesis at flow commit
 8bfae52.
 
-**Partition.** Its whole `signoff run` (with `--record`) ends SIGNOFF OPEN:
-27 checks pass (setup +0.56 ns, hold +0.14 ns, kit DRC deck with its extra
-rules 0, LVS clean, routing clean, IR and power as before), and `electrical`
-is open on six data pins of SRAM bank 0, worst 0.852 ns against the 0.595 ns
-long-life limit (pending). This ECO is a step back on that check: it put
-`sg13g2_buf_1` wire buffers in front of these pins, where the pass before
-missed on one mask pin by 9 ps.
+**Partition.** Run `channelizer_route_4` (flow commit 33bb466, partition
+built again from global routing): its whole `signoff run` (with `--record`)
+ends SIGNOFF FAIL with 25 checks passing (setup +0.56 ns, hold +0.14 ns, LVS
+clean, IR 0.10%, every pin within its slew limit, worst 0.586 ns against
+0.595 ns). `routing` and `drc` find one Metal5 spacing conflict: a net that
+the ECO routed again lies 0.12 um from a 0.40 um trunk wire, because the
+router takes a routed trunk at the default 0.20 um width (pending).
+`electrical` failed only on its pending row, which the fixed slew made stale
+and which is now removed. All of the partition's Metal4 and Metal5 trunk wire
+is now drawn at 0.40 um; in the passes before, the antenna round had drawn it
+all at 0.20 um.
 
 **Top.** Its whole `signoff run` (with `--record`, 8 threads) passes lock,
 design, size, bench, coverage, equiv, structure, gatesim, antenna, mutants,
