@@ -134,3 +134,25 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - 0 (6.3% of capacity)
      - 0 (router); kit deck in the sign-off run
      - 5,471,536 (flow's count, partitions included)
+   * - :doc:`channelizer_route_4` (partition part)
+     - ``channel_group``
+     - 063068c
+     - global route to GDS after the ECO, whole sign-off run
+     - 27,351
+     - 0.00 (worst +0.50)
+     - 0.00
+     - +0.14 (fresh fast, extracted)
+     - 0 (20.6% of capacity)
+     - 0 (router); 2 markers (M5.b, M5.e) in the sign-off run
+     - 679,304 (flow's count)
+   * - :doc:`channelizer_route_4`
+     - ``channelizer``
+     - 063068c
+     - GDS after the ECO, whole sign-off run
+     - 35,396 (with 4 partitions and 3 SRAMs)
+     - 0.00 (worst +0.37)
+     - 0.00
+     - +0.09 (fresh fast, extracted)
+     - 0 (6.3% of capacity)
+     - 0 (router); kit deck in the sign-off run
+     - 5,473,182 (flow's count, partitions included)

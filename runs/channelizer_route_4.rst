@@ -112,9 +112,15 @@ with three threads:
        clear; stopped
    * - Made special, with their shapes drawn as obstructions
      - DRT-0218 (guide not connected) on the clock nets; stopped
+   * - Rule off, with the conflicting wire's own footprint blocked on Metal5
+     - routed without violations; the spacing scan, with the trunks at their
+       drawn width, finds no conflict
 
-So the guard keeps the trunks' width, but not yet other nets clear of it; the
-conflict is listed in ``signoff/pending``.
+The last works because the blocked footprint lies where the router itself
+had put a legal wire, so the block is legal against the trunk as the router
+reads it, and the net has to take another track. It is not yet a stage of
+the flow: the guard keeps the trunks' width, but not yet other nets clear of
+it, and the conflict is listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +152,61 @@ conflict is listed in ``signoff/pending``.
    * - Static IR drop, sign-off
      - 0.10%
      - 0.10% (1.21 mV on VSS)
+
+The top
+-------
+
+.. image:: images/channelizer_route_4.png
+   :width: 600
+
+.. code-block:: text
+
+   macros: keep-out x 1356.86 to 1506.86, y 1678.16 to 1828.16, corridor 944.02 um
+   channelizer_tapcell: 25 rows cut again around the blocks
+   boundary_diodes: 432 at partition inputs, 348 at gates that partitions drive
+   Total          5580388        351414            6.30%             0 /  0 /  0
+   trunk_guard: round 0, 377 trunk wires given back at full width, 2 trunk nets changed by the router: dig_clk clknet_0_dig_clk
+   trunk_guard: round 1, 377 trunk wires given back at full width, 0 trunk nets changed by the router:
+   trunk_guard: round 0, 379 trunk wires given back at full width, 0 trunk nets changed by the router:
+   antenna_rounds: 2 rounds, 2 trunk nets routed again
+   eco_hold: 379 trunk nets and 1170 cells on them kept
+   [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco_hold: 1 antenna repair rounds, 4 trunk nets routed again
+   final: trunk wire on Metal4 and Metal5 at 0.40 um: 66505 um
+
+In each round the router changed the paths of at most two trunk nets, which
+were routed again under their rule; every other trunk got its own wire back.
+All 66,505 um of the top's Metal4 and Metal5 trunk wire is drawn at 0.40 um.
+The spacing scan of the investigation finds no trunk conflict in the final
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third pass
+     - This pass
+   * - Global-route usage, overflow
+     - 6.3%, none
+     - 6.3%, none
+   * - Worst setup, flow's extraction, after the ECO
+     - +0.41 ns
+     - +0.37 ns
+   * - Worst hold, flow's extraction, after the ECO
+     - +0.11 ns
+     - +0.09 ns
+   * - Trunk nets routed again from nothing (antenna rounds, ECO)
+     - 363, 363
+     - 2, 4
+   * - Design area, utilization (flow's count)
+     - 5,471,536 um2, 46%
+     - 5,473,182 um2, 46%
+   * - Flow's IR analysis, default activity, worst drop
+     - 19.6 mV VDD, 13.3 mV VSS
+     - 33.8 mV VDD, 34.3 mV VSS
+
+The flow's own IR analysis, with its default activity, reads nearly twice the
+drop of the third pass, although the grid's drawing is unchanged apart from
+the rows' ends. Its cause was not traced; the sign-off check below solves the
+grid with the workload's activity.

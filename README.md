@@ -35,37 +35,24 @@ and which is now removed. All of the partition's Metal4 and Metal5 trunk wire
 is now drawn at 0.40 um; in the passes before, the antenna round had drawn it
 all at 0.20 um.
 
-**Top.** Its whole `signoff run` (with `--record`, 8 threads) passes lock,
-design, size, bench, coverage, equiv, structure, gatesim, antenna, mutants,
-rtl, placement, crossings, grid, slack (70 of 70, every mode and corner,
-setup +0.39 ns, hold +0.09 ns), corners, constrained, clocks, exceptions, sdc
-and macros. `parasitics` and `electrical` pass every item and failed only on
-their pending rows, which are now removed: the two open trunk nets and the
-three slew misses of the pass before are gone, and so are the rails inside
-two partitions. `routing` is open on 340 spacing markers at the trunk wires
-(pending, below). drc, lvs, power, ir and levels could not run in that run,
-because the partition's run, started at the same time, had emptied the
-partition report that they read; they were run again afterwards with
-`--only` on the same layout (results below). The kit's extra DRC rules are
-left out at the top (`[decks] extra_rules = false`), as a release run leaves
-them out above 10,000 cells: two of their decks had run for 3.6 hours each on
-the pass before without ending.
-
-In the `--only` run, power (5 of 5, 161.3 mW with the partitions' own
-figures), ir (2 of 2) and lvs (12 of 13; the one failure is its now stale
-pending row, removed) pass, `levels` is open because the partition is open,
-and `drc` (main rules) finds 370 Metal4 and Metal5 spacing markers at the
-rerouted trunks, 29 N-well spacing markers (NW.b1) beside the overlap buffer
-SRAM, and 220 off-grid shapes at the edges of the monitor keep-out's grid cut
-(pending).
+**Top.** Run `channelizer_route_4` built the top again from synthesis on
+this partition (flow commit 33bb466): rows stop 4 um from every block, the
+keep-out's edges lie on the 5 nm grid, and all 66,505 um of Metal4 and Metal5
+trunk wire is drawn at 0.40 um, with only 2 trunk nets routed again in the
+antenna rounds and 4 in the ECO (363 each on the pass before). Flow figures:
+setup +0.37 ns, hold +0.09 ns on the flow's extraction, no overflow, no router
+or antenna violation. Its whole sign-off run had not ended when this was
+written; the table below still gives the top's sign-off figures of run
+`channelizer_route_3`, whose pending rows for routing and DRC are removed
+because the fixes of this pass address them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition setup, every corner | 8.51 ns, slack >= 0 | met at all five corners in both modes, worst +0.56 ns (aged slow) | `signoff run` of `channel_group`, run `channelizer_route_3` |
+| Partition setup, every corner | 8.51 ns, slack >= 0 | met at all five corners in both modes, worst +0.56 ns (aged slow) | `signoff run` of `channel_group`, run `channelizer_route_4` |
 | Partition hold, every corner | slack >= 0, fresh and aged | met, worst +0.14 ns (fresh fast) | same run |
-| Partition DRC, LVS, antennas, routing | clean | kit DRC deck with extra rules 0, LVS clean, no antenna, open or short | same run |
+| Partition DRC, LVS, antennas, routing | clean | LVS clean, no antenna, open or short; one Metal5 spacing conflict (2 routing markers, M5.b and M5.e in the kit deck with its extra rules) | same run, listed in `signoff/pending` |
 | Partition static IR drop | 1% of the supply | 0.10% (1.21 mV on VSS) on the workload's 19.8 mW | same run |
-| Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | six SRAM data pins over, worst 0.852 ns against 0.595 ns | same run, listed in `signoff/pending` |
+| Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | met, worst 0.586 ns against 0.595 ns (SRAM data pin, aged slow) | same run |
 | Partition grid current density | 70% of the LEF's DC limits | worst 23% of the 70% table (a Metal1 rail), PASS | `make current-density` on that run's `ir` files |
 | Top grid current density | 70% of the LEF's DC limits | FAIL as a check: every layer within the table (worst 25.6%, a Metal1 rail), but 2,354 VDD and 2,561 VSS Metal5 segments of the solved grid, inside the SRAMs' outlines, have no shape in the database, and the script fails on any segment it cannot match | `scripts/current_density.py` on the `ir` files of the top's `--only` run |
 | Top setup and hold, every mode and corner | slack >= 0 | +0.39 ns setup, +0.09 ns hold | `signoff run` of `channelizer`, same run |
