@@ -41,10 +41,13 @@ keep-out's edges lie on the 5 nm grid, and all 66,505 um of Metal4 and Metal5
 trunk wire is drawn at 0.40 um, with only 2 trunk nets routed again in the
 antenna rounds and 4 in the ECO (363 each on the pass before). Flow figures:
 setup +0.37 ns, hold +0.09 ns on the flow's extraction, no overflow, no router
-or antenna violation. Its whole sign-off run had not ended when this was
-written; the table below still gives the top's sign-off figures of run
-`channelizer_route_3`, whose pending rows for routing and DRC are removed
-because the fixes of this pass address them.
+or antenna violation. Its whole sign-off run (with `--record`, 12 threads) had
+passed lock, design, size, bench, coverage, equiv, structure, gatesim,
+mutants, rtl, crossings, placement, antenna, routing (no marker), grid,
+parasitics, electrical, slack (70 of 70), corners, constrained, clocks,
+exceptions and sdc when this was written, with macros, power, ir, lvs, drc
+and levels still running. Rows of the table below that name run
+`channelizer_route_3` for the top give that pass's figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -53,14 +56,14 @@ because the fixes of this pass address them.
 | Partition DRC, LVS, antennas, routing | clean | LVS clean, no antenna, open or short; one Metal5 spacing conflict (2 routing markers, M5.b and M5.e in the kit deck with its extra rules) | same run, listed in `signoff/pending` |
 | Partition static IR drop | 1% of the supply | 0.10% (1.21 mV on VSS) on the workload's 19.8 mW | same run |
 | Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | met, worst 0.586 ns against 0.595 ns (SRAM data pin, aged slow) | same run |
-| Partition grid current density | 70% of the LEF's DC limits | worst 23% of the 70% table (a Metal1 rail), PASS | `make current-density` on that run's `ir` files |
+| Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `scripts/current_density.py` on the `ir` files of run `channelizer_route_4` |
 | Top grid current density | 70% of the LEF's DC limits | FAIL as a check: every layer within the table (worst 25.6%, a Metal1 rail), but 2,354 VDD and 2,561 VSS Metal5 segments of the solved grid, inside the SRAMs' outlines, have no shape in the database, and the script fails on any segment it cannot match | `scripts/current_density.py` on the `ir` files of the top's `--only` run |
 | Top setup and hold, every mode and corner | slack >= 0 | +0.39 ns setup, +0.09 ns hold | `signoff run` of `channelizer`, same run |
 | Top transition and parasitics | Liberty and 1.2 ns limits, every net extracted | met; every net extracted | same run |
 | Top DRC and LVS | clean | LVS clean; kit DRC main rules: 370 Metal4/Metal5 spacing, 29 NW.b1, 220 off-grid (extra rules not run) | `signoff run --only power,ir,drc,lvs,levels` on the same layout, listed in `signoff/pending` |
 | Top routing | clean | 340 spacing markers at 0.40 um trunk wires (260 Metal4, 80 Metal5); no open or short | same run, listed in `signoff/pending` |
 | Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | met in all 10 sessions (2 modes x 5 corners): worst setup +0.19 ns (aged slow), hold +0.09 ns (fresh fast), skew at most 0.49 ns (core_clk), insertion at most 3.85 ns (axi_clk) | `make flat-timing` on both sign-off runs |
-| Clock trunks | Metal4 and Metal5, 0.40 um | all 371 top trunk nets carry the rule; the partition's 203 as in `channel_group_route_2` | run `channelizer_route_3` |
+| Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 66,505 um at the top (379 nets) | flow final reports, run `channelizer_route_4` |
 | SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | same run |
 | Top routing, flow | no overflow | 6.3% of capacity, no overflow, 0 router and antenna violations | same run |
 | Flow's own IR analysis, top, default activity | 1% of the supply | 19.6 mV on VDD, 13.3 mV on VSS (the 116 mV hot spot of the pass before is gone; cause not traced) | same run |
@@ -79,32 +82,23 @@ because the fixes of this pass address them.
 Open items, with their figures and causes, are listed in `signoff/pending`.
 The main ones:
 
-- Top routing: the router changed the wires of 363 of the 371 trunk nets in
-  the antenna round and in the ECO, with the trunks' rule taken off, and
-  `trunk_guard.tcl` routed them all again under the rule in the routed
-  design; that left 340 spacing markers which the router does not see. The
-  pass before, whose trunks came from the first detailed route, had none of
-  these but two open trunks. Why the top's router rewrites nearly every trunk
-  (the partition's rewrote none) is not traced.
-- The top's current-density check fails on its own rule: Metal5 segments of
-  the solved grid inside the SRAMs (macro pin shapes, not in the database's
-  supply wires) cannot be matched to a shape. Every matched layer is within
-  the table. The script needs to read the macros' pin shapes.
-- Top DRC beyond the trunks: cells start 2 um from the overlap buffer SRAM,
-  which leaves under 1.8 um of P-well between the N-wells (29 NW.b1), and the
-  grid cut around the monitor keep-out leaves shapes off the 5 nm grid (220).
-  Both need the floorplan built again: a wider row halo beside the SRAMs and
-  a keep-out cut on the grid.
-- Partition slew: the ECO's slew repair drives six SRAM data pins through
-  `sg13g2_buf_1` wire buffers on long routes. The next ECO needs stronger
-  buffers there and a check of slew on its own extraction after routing.
-- The comment in `flow/scripts/channelizer_tapcell.tcl` says 27 rows ran
-  through the partitions; `cut_rows` left 27 rows whole, and 25 of them
-  crossed a partition. The comment is left as it is until the floorplan is
-  built again, since the floorplan stage is stamped by its scripts' content.
-- `route_antennas.tcl` (partition) and `antenna_rounds.tcl` with
-  `trunk_guard.tcl` (top and both ECOs) hold the same antenna loop twice; the
-  partition moves to the guarded one when it is next routed.
+- Partition spacing: in a detailed route after the first, the router takes a
+  routed trunk wire at the default 0.20 um width whatever rule the net
+  carries, so a net that the ECO routes again can come within 0.12 um of a
+  0.40 um trunk (one net, `u_transpose_bank/net13387`). The trunk guard
+  keeps the trunks' own width but not other nets clear of it. In a trial on
+  the final database, blocking the conflicting wire's footprint and routing
+  the net again cleared it (run `channelizer_route_4`); that is not yet a
+  stage of the flow, and a change there rebuilds the top.
+- The top's grid current density judges two kinds of solver segment without
+  a wire of their own: the Metal5 pads of the via stacks onto the SRAMs' pins
+  (at the pad's width), and TopVia2 vias whose solver nodes lie a few microns
+  off the via (by the fewest cuts of the vias between the two nodes). The
+  second is an estimate of which via carries the current.
+- The flow's own IR analysis of the top, with its default activity, reads
+  33.8 mV on VDD and 34.3 mV on VSS, against 19.6 mV and 13.3 mV on the pass
+  before, with the grid drawn the same. The cause is not traced; sign-off's
+  `ir` check is the figure that counts.
 - The design is about twice the requirements' cell estimate, so the partition
   and the die are larger than the plan's, which needs the same review again.
 - Surviving mutants that the top ports cannot show: at the partition a
@@ -121,6 +115,10 @@ The main ones:
   placing it again: the new chain-end rule gives the same order for every
   chain that the old rule could stitch, so the built partition is what the
   committed scripts make. A clean `make` places it again.
+- The partition's trunk width given in run `channel_group_route_2` (96% at
+  0.40 um) did not measure the drawn width; measured by shape, the routed
+  partitions before run `channelizer_route_4` had all of their Metal4 and
+  Metal5 trunk wire at 0.20 um.
 
 ### RTL freeze
 
