@@ -210,3 +210,64 @@ The flow's own IR analysis, with its default activity, reads nearly twice the
 drop of the third pass, although the grid's drawing is unchanged apart from
 the rows' ends. Its cause was not traced; the sign-off check below solves the
 grid with the workload's activity.
+
+Sign-off of the top
+-------------------
+
+The whole ``signoff run`` (with ``--record``, 12 threads) was started once
+the partition's had ended:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2447 s
+   PASS  electrical   31 of 31 items passed, 2954 s
+   PASS  slack        70 of 70 items passed, 2966 s
+   PASS  ir           2 of 2 items passed, 3697 s
+   ERROR lvs          12 of 13 items passed, 3822 s
+           error inside/channel_group: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   PASS  power        5 of 5 items passed, 2744 s
+   FAIL  drc          3 of 6 items passed, 6341 s
+           fail rule/M5.b: 4 ... at (2646.03, 605.90) in channelizer, (2646.03, 1324.10) in channelizer, (2646.03, 2042.30) in channelizer and 1 more
+           fail rule/M5.e: 4 ... at (2646.03, 605.90) in channelizer, ...
+           fail rule/metal1_pin_Offgrid: 9216 ... at (4008.69, 2845.82) in channelizer, ...
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail channel_group: build/signoff/channel_group/report.json says FAIL
+   SIGNOFF FAIL channelizer (not signed off): 27 passed; failed: drc, lvs, levels
+
+Routing is clean, so the top's pending rows for routing and DRC, written for
+the 340 trunk markers, were removed before this run. The NW.b1 markers beside
+the overlap buffer SRAM and the off-grid supply shapes at the keep-out are
+gone. The Metal5 markers are the partition's one conflict, once in each
+instance. The 9,216 ``metal1_pin`` shapes off the 5 nm grid (2,304 in each
+partition) were not reported by the partition's own run of the kit deck, and
+their cause was not traced.
+
+``lvs`` and ``levels`` read the partition's report, which says FAIL: its
+``electrical`` check failed only on the slew row that this pass made stale,
+and that row was removed after the partition's run. The partition has to be
+signed off again before the top's ``lvs`` and ``levels`` can be judged.
+
+Setup holds at every corner, but the worst path,
+``u_group0/cfg_ack`` to ``u_axi_slave/s_axi_rdata[24]``, has +0.55 ns at the
+fresh slow corner and +0.048 ns at the aged one (the third pass's worst was
++0.39 ns). The difference between the two slow corners on this one path was
+not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third pass
+     - This pass
+   * - Routing markers (sign-off)
+     - 340 spacing
+     - none
+   * - DRC main rules
+     - 370 Metal4/5 spacing, 29 NW.b1, 220 off-grid
+     - 8 Metal5 spacing (partitions), 9,216 ``metal1_pin`` off-grid
+   * - Worst setup, hold (sign-off)
+     - +0.39 ns, +0.09 ns
+     - +0.048 ns, +0.094 ns
+   * - Static IR drop, power
+     - passed, 161.3 mW
+     - 0.13% (1.51 mV on VDD), 161.7 mW

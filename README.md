@@ -19,9 +19,9 @@ inverse FFT and weighting logic between them.
 
 The design is not signed off. Both levels are built by `make` from the scan
 netlist to GDS at RTL commit 063068c, the RTL freeze (see below). The figures
-below come from the layouts of run `channelizer_route_3`: the partition's
-ECO again at flow commit b03ea65, and the top from synthesis at flow commit
-8bfae52.
+below come from the layouts of run `channelizer_route_4`, both levels built
+by `make` at flow commit 33bb466 (the partition from global routing, the top
+from synthesis), unless a row names another run.
 
 **Partition.** Run `channelizer_route_4` (flow commit 33bb466, partition
 built again from global routing): its whole `signoff run` (with `--record`)
@@ -41,13 +41,24 @@ keep-out's edges lie on the 5 nm grid, and all 66,505 um of Metal4 and Metal5
 trunk wire is drawn at 0.40 um, with only 2 trunk nets routed again in the
 antenna rounds and 4 in the ECO (363 each on the pass before). Flow figures:
 setup +0.37 ns, hold +0.09 ns on the flow's extraction, no overflow, no router
-or antenna violation. Its whole sign-off run (with `--record`, 12 threads) had
-passed lock, design, size, bench, coverage, equiv, structure, gatesim,
-mutants, rtl, crossings, placement, antenna, routing (no marker), grid,
-parasitics, electrical, slack (70 of 70), corners, constrained, clocks,
-exceptions and sdc when this was written, with macros, power, ir, lvs, drc
-and levels still running. Rows of the table below that name run
-`channelizer_route_3` for the top give that pass's figures.
+or antenna violation. Its whole sign-off run (with `--record`, 12 threads,
+started after the partition's had ended) ends SIGNOFF FAIL with 27 checks
+passing, among them routing (no marker, where the pass before had 340),
+parasitics, electrical (every pin within its limit), slack (70 of 70, setup
++0.048 ns at the aged slow corner, hold +0.094 ns), clocks, ir (0.13%), power
+(161.7 mW) and macros. `drc` (main rules) no longer finds the trunk spacing,
+NW.b1 and keep-out off-grid markers, but finds the partition's one spacing
+conflict once in each instance (4 M5.b, 4 M5.e) and 9,216 `metal1_pin`
+shapes off the 5 nm grid inside the partitions (not traced, pending). `lvs`
+stops on an error for `channel_group` and `levels` fails, because the
+partition's own report says FAIL: its electrical check failed on a pending
+row that this pass made stale, which was removed only after that run. A run
+of the partition again, then of the top's lvs and levels, is the next step.
+
+The top's worst setup path, `u_group0/cfg_ack` to
+`u_axi_slave/s_axi_rdata[24]`, has +0.55 ns at the fresh slow corner and
++0.048 ns at the aged one, where the pass before met +0.39 ns; the cause is
+not yet traced.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -58,18 +69,19 @@ and levels still running. Rows of the table below that name run
 | Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | met, worst 0.586 ns against 0.595 ns (SRAM data pin, aged slow) | same run |
 | Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `scripts/current_density.py` on the `ir` files of run `channelizer_route_4` |
 | Top grid current density | 70% of the LEF's DC limits | FAIL as a check: every layer within the table (worst 25.6%, a Metal1 rail), but 2,354 VDD and 2,561 VSS Metal5 segments of the solved grid, inside the SRAMs' outlines, have no shape in the database, and the script fails on any segment it cannot match | `scripts/current_density.py` on the `ir` files of the top's `--only` run |
-| Top setup and hold, every mode and corner | slack >= 0 | +0.39 ns setup, +0.09 ns hold | `signoff run` of `channelizer`, same run |
+| Top setup and hold, every mode and corner | slack >= 0 | +0.048 ns setup (aged slow, `u_group0/cfg_ack` to `s_axi_rdata[24]`), +0.094 ns hold (fresh fast) | `signoff run` of `channelizer`, run `channelizer_route_4` |
 | Top transition and parasitics | Liberty and 1.2 ns limits, every net extracted | met; every net extracted | same run |
-| Top DRC and LVS | clean | LVS clean; kit DRC main rules: 370 Metal4/Metal5 spacing, 29 NW.b1, 220 off-grid (extra rules not run) | `signoff run --only power,ir,drc,lvs,levels` on the same layout, listed in `signoff/pending` |
-| Top routing | clean | 340 spacing markers at 0.40 um trunk wires (260 Metal4, 80 Metal5); no open or short | same run, listed in `signoff/pending` |
+| Top static IR drop and power | 2% of the supply | 0.13% (1.51 mV on VDD), 161.7 mW on the workload | same run |
+| Top DRC and LVS | clean | kit DRC main rules: 4 M5.b and 4 M5.e (the partition's one conflict in each instance), 9,216 `metal1_pin` off-grid inside the partitions (extra rules not run); LVS stopped on the partition's FAIL report | same run, listed in `signoff/pending` |
+| Top routing | clean | clean (no marker, no open or short) | same run |
 | Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | met in all 10 sessions (2 modes x 5 corners): worst setup +0.19 ns (aged slow), hold +0.09 ns (fresh fast), skew at most 0.49 ns (core_clk), insertion at most 3.85 ns (axi_clk) | `make flat-timing` on both sign-off runs |
 | Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 66,505 um at the top (379 nets) | flow final reports, run `channelizer_route_4` |
-| SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | same run |
-| Top routing, flow | no overflow | 6.3% of capacity, no overflow, 0 router and antenna violations | same run |
-| Flow's own IR analysis, top, default activity | 1% of the supply | 19.6 mV on VDD, 13.3 mV on VSS (the 116 mV hot spot of the pass before is gone; cause not traced) | same run |
-| Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_3` |
-| Floorplan, corridor and keep-out | as planned | every item passes at both levels | `make check-floorplan-final`, same run |
-| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | the two whole sign-off runs of run `channelizer_route_3` |
+| SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | `signoff run` of `channelizer`, run `channelizer_route_4` |
+| Top routing, flow | no overflow | 6.3% of capacity, no overflow, 0 router and antenna violations | flow reports, run `channelizer_route_4` |
+| Flow's own IR analysis, top, default activity | 1% of the supply | 33.8 mV on VDD, 34.3 mV on VSS (19.6 and 13.3 mV on the pass before, with the grid drawn the same; cause not traced) | flow final report, run `channelizer_route_4` |
+| Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_4` |
+| Floorplan, corridor and keep-out | as planned | every item passes at both levels (keep-out centre 1,431.86, 1,753.16 um) | `make check-floorplan-final` on the final databases of run `channelizer_route_4` |
+| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | the two whole sign-off runs of run `channelizer_route_4` |
 | FFT block acceptance | at most 256 core cycles | 256 | bench `workload` in both sign-off runs |
 | Samples lost while out of reset | 0 | 0 | same |
 | Coverage | 90% of lines and branches | partition 98.1% lines and 96.8% branches, top 98.8% and 98.1% | `signoff --only coverage`, commit ab9164b |
