@@ -239,8 +239,12 @@ the 340 trunk markers, were removed before this run. The NW.b1 markers beside
 the overlap buffer SRAM and the off-grid supply shapes at the keep-out are
 gone. The Metal5 markers are the partition's one conflict, once in each
 instance. The 9,216 ``metal1_pin`` shapes off the 5 nm grid (2,304 in each
-partition) were not reported by the partition's own run of the kit deck, and
-their cause was not traced.
+partition) all lie, by their marker positions, inside the outlines of the
+partitions' kit SRAMs: the two transpose banks along the north edge and the
+weight memory in the south-west corner. The command leaves the kit's SRAMs
+unchecked at the level that places them, so the partition's own run did not
+report them, but it checks them inside the partitions' GDS at the top. This
+is listed as a ``tool:`` row.
 
 ``lvs`` and ``levels`` read the partition's report, which says FAIL: its
 ``electrical`` check failed only on the slew row that this pass made stale,
@@ -264,10 +268,19 @@ not traced.
      - none
    * - DRC main rules
      - 370 Metal4/5 spacing, 29 NW.b1, 220 off-grid
-     - 8 Metal5 spacing (partitions), 9,216 ``metal1_pin`` off-grid
+     - 8 Metal5 spacing (partitions), 9,216 ``metal1_pin`` off-grid (inside the partitions' kit SRAMs)
    * - Worst setup, hold (sign-off)
      - +0.39 ns, +0.09 ns
      - +0.048 ns, +0.094 ns
    * - Static IR drop, power
      - passed, 161.3 mW
      - 0.13% (1.51 mV on VDD), 161.7 mW
+
+The project's own checks on this pass: ``make scan-shift`` passes at both
+levels (``SCAN SHIFT PASS channel_group: 16 chains, 3404 flops, 10560 bits
+compared`` and ``SCAN SHIFT PASS channelizer: 88 chains, 19216 flops, 65472
+bits compared``), ``make check-floorplan-final`` passes every item at both
+levels, and ``make current-density`` passes at both levels, worst 23.3% of
+the table at the partition and 23.0% at the top, where every solver segment
+is now matched to a drawn shape (1,920 and 2,008 Metal5 via-stack pads onto
+the SRAMs, and 434 and 522 TopVia2 whose nodes lie off the via).

@@ -49,7 +49,10 @@ parasitics, electrical (every pin within its limit), slack (70 of 70, setup
 (161.7 mW) and macros. `drc` (main rules) no longer finds the trunk spacing,
 NW.b1 and keep-out off-grid markers, but finds the partition's one spacing
 conflict once in each instance (4 M5.b, 4 M5.e) and 9,216 `metal1_pin`
-shapes off the 5 nm grid inside the partitions (not traced, pending). `lvs`
+shapes off the 5 nm grid, every one inside a kit SRAM of a partition. The
+command leaves the kit's SRAMs unchecked at the level that places them but
+checks them inside the partitions' GDS at the top; this is listed as a
+`tool:` row in `signoff/pending`, and no own check stands in for it yet. `lvs`
 stops on an error for `channel_group` and `levels` fails, because the
 partition's own report says FAIL: its electrical check failed on a pending
 row that this pass made stale, which was removed only after that run. A run
@@ -67,12 +70,12 @@ not yet traced.
 | Partition DRC, LVS, antennas, routing | clean | LVS clean, no antenna, open or short; one Metal5 spacing conflict (2 routing markers, M5.b and M5.e in the kit deck with its extra rules) | same run, listed in `signoff/pending` |
 | Partition static IR drop | 1% of the supply | 0.10% (1.21 mV on VSS) on the workload's 19.8 mW | same run |
 | Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | met, worst 0.586 ns against 0.595 ns (SRAM data pin, aged slow) | same run |
-| Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `scripts/current_density.py` on the `ir` files of run `channelizer_route_4` |
-| Top grid current density | 70% of the LEF's DC limits | FAIL as a check: every layer within the table (worst 25.6%, a Metal1 rail), but 2,354 VDD and 2,561 VSS Metal5 segments of the solved grid, inside the SRAMs' outlines, have no shape in the database, and the script fails on any segment it cannot match | `scripts/current_density.py` on the `ir` files of the top's `--only` run |
+| Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `make current-density` on the `ir` files of run `channelizer_route_4` |
+| Top grid current density | 70% of the LEF's DC limits | worst 23.0% of the 70% table (a Metal1 rail), PASS; every solver segment matched, SRAM stack pads and strap-crossing vias included | `make current-density` on the `ir` files of run `channelizer_route_4` |
 | Top setup and hold, every mode and corner | slack >= 0 | +0.048 ns setup (aged slow, `u_group0/cfg_ack` to `s_axi_rdata[24]`), +0.094 ns hold (fresh fast) | `signoff run` of `channelizer`, run `channelizer_route_4` |
 | Top transition and parasitics | Liberty and 1.2 ns limits, every net extracted | met; every net extracted | same run |
 | Top static IR drop and power | 2% of the supply | 0.13% (1.51 mV on VDD), 161.7 mW on the workload | same run |
-| Top DRC and LVS | clean | kit DRC main rules: 4 M5.b and 4 M5.e (the partition's one conflict in each instance), 9,216 `metal1_pin` off-grid inside the partitions (extra rules not run); LVS stopped on the partition's FAIL report | same run, listed in `signoff/pending` |
+| Top DRC and LVS | clean | kit DRC main rules: 4 M5.b and 4 M5.e (the partition's one conflict in each instance), 9,216 `metal1_pin` off-grid, all inside the partitions' kit SRAMs (a `tool:` row; extra rules not run); LVS stopped on the partition's FAIL report | same run, listed in `signoff/pending` |
 | Top routing | clean | clean (no marker, no open or short) | same run |
 | Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | met in all 10 sessions (2 modes x 5 corners): worst setup +0.19 ns (aged slow), hold +0.09 ns (fresh fast), skew at most 0.49 ns (core_clk), insertion at most 3.85 ns (axi_clk) | `make flat-timing` on both sign-off runs |
 | Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 66,505 um at the top (379 nets) | flow final reports, run `channelizer_route_4` |
@@ -102,6 +105,17 @@ The main ones:
   the final database, blocking the conflicting wire's footprint and routing
   the net again cleared it (run `channelizer_route_4`); that is not yet a
   stage of the flow, and a change there rebuilds the top.
+- Top LVS and levels: the partition's report says FAIL (a pending row made
+  stale by this pass), so the top's `lvs` stops on `channel_group` and
+  `levels` fails. The partition must be signed off again first, then the
+  top's `lvs` and `levels` run again.
+- `signoff` checks the kit's SRAMs inside the partitions' GDS at the top,
+  though it leaves them unchecked at the level that places them: 9,216
+  `metal1_pin` shapes off the grid inside them (a `tool:` row). No own check
+  stands in yet.
+- The top's worst setup path (`u_group0/cfg_ack` to `s_axi_rdata[24]`) meets
+  by only 0.048 ns at the aged slow corner, against +0.55 ns at the fresh
+  slow one; not traced.
 - The top's grid current density judges two kinds of solver segment without
   a wire of their own: the Metal5 pads of the via stacks onto the SRAMs' pins
   (at the pad's width), and TopVia2 vias whose solver nodes lie a few microns
