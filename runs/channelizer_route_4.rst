@@ -284,3 +284,22 @@ levels, and ``make current-density`` passes at both levels, worst 23.3% of
 the table at the partition and 23.0% at the top, where every solver segment
 is now matched to a drawn shape (1,920 and 2,008 Metal5 via-stack pads onto
 the SRAMs, and 434 and 522 TopVia2 whose nodes lie off the via).
+
+``make flat-timing`` on the two sign-off runs fails one of its ten sessions:
+
+.. code-block:: text
+
+   mode   corner                setup WNS   setup TNS  hold WNS    hold TNS core skew  axi skew  dig skew  core ins   axi ins   dig ins  verdict
+   func   slow_1p08V_125C           0.285         0.0     0.375         0.0     0.464     0.025     0.331     3.494     3.618     1.808  PASS
+   func   slow_1p08V_125C_aged      -0.03       -0.03     0.386         0.0     0.493     0.025     0.348     3.725     3.869     1.924  FAIL
+   func   fast_1p32V_m40C           2.547         0.0     0.099         0.0     0.229      0.02     0.196     1.609     1.535     0.845  PASS
+   FAIL setup axi_clk                  WNS -0.030 ns, TNS -0.030 ns, 1 failing endpoints, worst at u_axi_slave/s_axi_rdata[24]$_DFFE_PN0P_/D
+   flat-timing: FAIL (1 of 10 sessions)
+
+The failing endpoint is the end of the top's worst sign-off path, which
+sign-off met by 0.048 ns through the partition's views; flat, with the
+partition's own netlist and parasitics, it misses by 0.030 ns. The path
+leaves a partition on ``cfg_ack`` and ends in the AXI read data register
+on ``axi_clk``. Why it loses 0.5 ns from the fresh to the aged slow corner,
+while the pass before met it by 0.39 ns, was not traced. It is listed in
+``signoff/pending`` under ``flat-timing``.

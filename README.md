@@ -77,7 +77,7 @@ not yet traced.
 | Top static IR drop and power | 2% of the supply | 0.13% (1.51 mV on VDD), 161.7 mW on the workload | same run |
 | Top DRC and LVS | clean | kit DRC main rules: 4 M5.b and 4 M5.e (the partition's one conflict in each instance), 9,216 `metal1_pin` off-grid, all inside the partitions' kit SRAMs (a `tool:` row; extra rules not run); LVS stopped on the partition's FAIL report | same run, listed in `signoff/pending` |
 | Top routing | clean | clean (no marker, no open or short) | same run |
-| Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | met in all 10 sessions (2 modes x 5 corners): worst setup +0.19 ns (aged slow), hold +0.09 ns (fresh fast), skew at most 0.49 ns (core_clk), insertion at most 3.85 ns (axi_clk) | `make flat-timing` on both sign-off runs |
+| Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | FAIL in 1 of 10 sessions: setup -0.030 ns at the aged slow corner (axi_clk, `u_group0/cfg_ack` to `s_axi_rdata[24]`); elsewhere worst setup +0.053 ns (core_clk, aged slow), hold +0.099 ns (fresh fast), skew at most 0.49 ns (core_clk), insertion at most 3.87 ns (axi_clk) | `make flat-timing` on both sign-off runs of run `channelizer_route_4`, listed in `signoff/pending` |
 | Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 66,505 um at the top (379 nets) | flow final reports, run `channelizer_route_4` |
 | SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | `signoff run` of `channelizer`, run `channelizer_route_4` |
 | Top routing, flow | no overflow | 6.3% of capacity, no overflow, 0 router and antenna violations | flow reports, run `channelizer_route_4` |
@@ -114,8 +114,9 @@ The main ones:
   `metal1_pin` shapes off the grid inside them (a `tool:` row). No own check
   stands in yet.
 - The top's worst setup path (`u_group0/cfg_ack` to `s_axi_rdata[24]`) meets
-  by only 0.048 ns at the aged slow corner, against +0.55 ns at the fresh
-  slow one; not traced.
+  by only 0.048 ns at the aged slow corner in sign-off, against +0.55 ns at
+  the fresh slow one, and flat timing misses it by 0.030 ns (pending row
+  `flat-timing`); not traced. On the pass before it met by +0.39 ns.
 - The top's grid current density judges two kinds of solver segment without
   a wire of their own: the Metal5 pads of the via stacks onto the SRAMs' pins
   (at the pad's width), and TopVia2 vias whose solver nodes lie a few microns
