@@ -60,8 +60,9 @@ of the partition again, then of the top's lvs and levels, is the next step.
 
 The top's worst setup path, `u_group0/cfg_ack` to
 `u_axi_slave/s_axi_rdata[24]`, has +0.55 ns at the fresh slow corner and
-+0.048 ns at the aged one, where the pass before met +0.39 ns; the cause is
-not yet traced.
++0.048 ns at the aged one, where the pass before met +0.39 ns, and flat
+timing across both levels misses it by 0.030 ns; the cause is not yet
+traced.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -188,9 +189,9 @@ match nothing, macro legality, supply connections, each seen to fail on a
 faulty constraint file), holds it to the floorplan and scan targets with
 `scripts/check_floorplan.tcl` (seen to fail on a turned bank), and runs
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. A whole CI run took 23 minutes on a clean clone at commit 108603c
-(`.ci/run` with an empty HOME, eight threads, at low priority beside the
-sign-off runs).
+netlist. A whole CI run took 33 minutes on a clean clone at commit 077281c
+(`.ci/run` with an empty HOME, held to three cores beside a sign-off run);
+at commit 108603c, with eight threads, it took 23.
 
 `make signoff` builds both levels to GDS through their ECO, runs the whole
 `signoff run` of the partition and then of the top, and the project's own
