@@ -254,8 +254,8 @@ signed off again before the top's ``lvs`` and ``levels`` can be judged.
 Setup holds at every corner, but the worst path,
 ``u_group0/cfg_ack`` to ``u_axi_slave/s_axi_rdata[24]``, has +0.55 ns at the
 fresh slow corner and +0.048 ns at the aged one (the third pass's worst was
-+0.39 ns). The difference between the two slow corners on this one path was
-not traced.
++0.39 ns). The path runs through two delay cells that the ECO put in as fanout
+buffers (see flat timing below).
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +300,17 @@ The failing endpoint is the end of the top's worst sign-off path, which
 sign-off met by 0.048 ns through the partition's views; flat, with the
 partition's own netlist and parasitics, it misses by 0.030 ns. The path
 leaves a partition on ``cfg_ack`` and ends in the AXI read data register
-on ``axi_clk``. Why it loses 0.5 ns from the fresh to the aged slow corner,
-while the pass before met it by 0.39 ns, was not traced. It is listed in
-``signoff/pending`` under ``flat-timing``.
+on ``axi_clk``. Sign-off's report of it at the aged slow corner shows the
+cause:
+
+.. code-block:: text
+
+     4   31.3243    0.2235    0.8581   17.2176 ^ fanout30049/X (sg13g2_dlygate4sd3_1)
+     8   26.9285    0.1961    0.8795   18.0971 ^ fanout30048/X (sg13g2_dlygate4sd3_1)
+
+With ``sg13g2_buf_1`` and ``sg13g2_buf_2`` left out, the ECO's design
+repair took delay cells as fanout buffers: two at the top, on this path,
+and one (``fanout13395``) in the partition. The delay cells are to be left
+out of that repair as well; the change rebuilds both levels from their ECO
+and was not made in this pass. The miss is listed in ``signoff/pending``
+under ``flat-timing``.

@@ -61,8 +61,10 @@ of the partition again, then of the top's lvs and levels, is the next step.
 The top's worst setup path, `u_group0/cfg_ack` to
 `u_axi_slave/s_axi_rdata[24]`, has +0.55 ns at the fresh slow corner and
 +0.048 ns at the aged one, where the pass before met +0.39 ns, and flat
-timing across both levels misses it by 0.030 ns; the cause is not yet
-traced.
+timing across both levels misses it by 0.030 ns. It runs through two delay
+cells (`sg13g2_dlygate4sd3_1`, 1.74 ns together) that the ECO's design
+repair took as fanout buffers once the two smallest buffers were left out
+of it (open items below).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -117,7 +119,12 @@ The main ones:
 - The top's worst setup path (`u_group0/cfg_ack` to `s_axi_rdata[24]`) meets
   by only 0.048 ns at the aged slow corner in sign-off, against +0.55 ns at
   the fresh slow one, and flat timing misses it by 0.030 ns (pending row
-  `flat-timing`); not traced. On the pass before it met by +0.39 ns.
+  `flat-timing`). The path runs through two `sg13g2_dlygate4sd3_1` (0.86
+  and 0.88 ns) that the ECO's design repair took as fanout buffers once
+  `sg13g2_buf_1` and `sg13g2_buf_2` were left out of it; the partition's ECO
+  put in one more. The delay cells are to be left out of that repair as well,
+  which rebuilds both levels from their ECO. On the pass before the path met
+  by +0.39 ns.
 - The top's grid current density judges two kinds of solver segment without
   a wire of their own: the Metal5 pads of the via stacks onto the SRAMs' pins
   (at the pad's width), and TopVia2 vias whose solver nodes lie a few microns
