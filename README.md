@@ -84,7 +84,7 @@ of it (open items below).
 | Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 66,505 um at the top (379 nets) | flow final reports, run `channelizer_route_4` |
 | SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | `signoff run` of `channelizer`, run `channelizer_route_4` |
 | Top routing, flow | no overflow | 6.3% of capacity, no overflow, 0 router and antenna violations | flow reports, run `channelizer_route_4` |
-| Flow's own IR analysis, top, default activity | 1% of the supply | 33.8 mV on VDD, 34.3 mV on VSS (19.6 and 13.3 mV on the pass before, with the grid drawn the same; cause not traced) | flow final report, run `channelizer_route_4` |
+| Flow's own IR analysis, top, default activity | 2% of the supply (the top's share of 3% per rail) | 33.8 mV on VDD and 34.3 mV on VSS, 2.8% and 2.9%, over the top's share in this estimate (19.6 and 13.3 mV on the pass before, with the grid drawn the same; cause not traced); sign-off's solve with the workload's activity gives 0.13% | flow final report, run `channelizer_route_4` |
 | Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_4` |
 | Floorplan, corridor and keep-out | as planned | every item passes at both levels (keep-out centre 1,431.86, 1,753.16 um) | `make check-floorplan-final` on the final databases of run `channelizer_route_4` |
 | Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | the two whole sign-off runs of run `channelizer_route_4` |
