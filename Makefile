@@ -6,6 +6,8 @@ ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+# A Python with the klayout module, for the layout checks
+PYTHON_EXE ?= python3
 NUM_THREADS ?= 4
 
 include $(sort $(wildcard mk/*.mk))

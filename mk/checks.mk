@@ -173,14 +173,47 @@ check-floorplan-final:
 	done; \
 	exit $$status
 
+# Off-grid pins of the kit's SRAMs at the top
+# Stands in for the top's metal1_pin off-grid rule inside the partitions' kit
+# SRAMs, which sign-off leaves unchecked at the partition (see README). Reads
+# the GDS that the top's sign-off run checked.
+KIT_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+KIT_OFFGRID_OUT = $(CHECKS_OUT)/kit_sram_offgrid
+kit_offgrid_run = $(PYTHON_EXE) $(ROOT)/scripts/kit_sram_offgrid.py --kit $(KIT_SRAM_GDS) --gds $(1) --top $(2)
+
+kit-sram-offgrid:
+	@mkdir -p $(KIT_OFFGRID_OUT)
+	@set -o pipefail; $(call kit_offgrid_run,$(SIGNOFF_OUT)/channelizer/drc/checked.gds,channelizer) | tee $(KIT_OFFGRID_OUT)/channelizer.log
+
+# Show that it fails on an off-grid pin outside an SRAM, on an SRAM cell that
+# differs from the kit's, and on a layout without SRAMs
+kit-sram-offgrid-test:
+	@mkdir -p $(KIT_OFFGRID_OUT)/cases
+	@$(PYTHON_EXE) $(ROOT)/tests/cases/kit_sram_offgrid/make_cases.py $(KIT_OFFGRID_OUT)/cases $(KIT_SRAM_GDS) || exit 2; \
+	failures=0; \
+	for case in good:0:PASS outside:1:FAIL.off-grid.outside altered:1:differs.from.the.kit none:2:FAIL.cannot.run; do \
+	  name=$${case%%:*}; rest=$${case#*:}; want=$${rest%%:*}; text=$$(echo $${rest#*:} | tr . ' '); \
+	  $(call kit_offgrid_run,$(KIT_OFFGRID_OUT)/cases/$$name.gds,case_top) > $(KIT_OFFGRID_OUT)/cases/$$name.log 2>&1; \
+	  got=$$?; \
+	  if [ $$got -eq $$want ] && grep -q "$$text" $(KIT_OFFGRID_OUT)/cases/$$name.log; then \
+	    echo "  ok: $$name exit $$got, $$(grep -m1 "$$text" $(KIT_OFFGRID_OUT)/cases/$$name.log)"; \
+	  else \
+	    echo "  wrong: $$name gave exit $$got, wanted $$want with '$$text'"; failures=1; \
+	  fi; \
+	done; \
+	if [ $$failures -ne 0 ]; then echo "kit-sram-offgrid-test: FAIL"; exit 1; fi; \
+	echo "kit-sram-offgrid-test: PASS"
+
 # Every check of the project's own
 own-checks:
 	@status=0; \
-	for target in flat-timing current-density check-floorplan-final; do \
+	for target in flat-timing current-density check-floorplan-final kit-sram-offgrid; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target failed"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "own-checks: FAIL"; exit 1; fi; \
 	echo "own-checks: PASS"
 
-HELP_TARGETS += flat-timing flat-timing-test current-density current-density-test check-floorplan-final own-checks
-.PHONY: flat-timing flat-timing-test current-density current-density-test check-floorplan-final own-checks
+HELP_TARGETS += flat-timing flat-timing-test current-density current-density-test check-floorplan-final \
+                kit-sram-offgrid kit-sram-offgrid-test own-checks
+.PHONY: flat-timing flat-timing-test current-density current-density-test check-floorplan-final \
+        kit-sram-offgrid kit-sram-offgrid-test own-checks

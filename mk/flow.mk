@@ -87,6 +87,7 @@ $(FLOW_STAMPS)/$(1).finish.hash: FORCE
 
 $(FLOW_STAMPS)/$(1).eco.hash: FORCE
 	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk ECO "" $(ROOT)/flow/scripts/eco_hold.tcl $(ROOT)/flow/scripts/trunk_guard.tcl \
+	  $(ROOT)/flow/scripts/trunk_clearance.tcl \
 	  $(ROOT)/flow/scripts/scan_port_buffers.tcl
 
 $(FLOW_STAMPS)/$(1).cts: $(FLOW_STAMPS)/$(1).place $(FLOW_STAMPS)/$(1).cts.hash
@@ -113,6 +114,12 @@ $(FLOW_STAMPS)/$(1).eco: $(FLOW_STAMPS)/$(1).finish $(FLOW_STAMPS)/$(1).eco.hash
 	cp $(FLOW_WORK)/results/ihp-sg13g2/$(1)/base/6_final.{odb,sdc,spef} $(FLOW_WORK)/results/ihp-sg13g2/$(1)/eco/
 	$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_hold run
+	for round in 1 2 3 4; do \
+	  $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/trunk_clearance.tcl \
+	    RUN_LOG_NAME_STEM=6_0_trunk_clearance_$$$$round run || exit 1; \
+	  if grep -q '^trunk_clearance: clear' $(FLOW_WORK)/logs/ihp-sg13g2/$(1)/eco/6_0_trunk_clearance_$$$$round.log; then break; fi; \
+	  if [ $$$$round -eq 4 ]; then echo "trunk_clearance: nets still too close to a trunk after three rounds"; exit 1; fi; \
+	done
 	$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=eco do-6_report
 	$(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=eco do-gds
 	touch $$@

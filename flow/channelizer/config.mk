@@ -111,7 +111,11 @@ export ECO_HOLD_MARGIN = 0.10
 export ECO_SLEW_MARGIN = 20
 # The slew repair's new nets are timed without wire, so its smallest buffers
 # are left out: sg13g2_buf_1 wire buffers that it put in front of the
-# partition's SRAM data pins drove routes 43% over their limit.
-export ECO_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+# partition's SRAM data pins drove routes 43% over their limit. So are the
+# delay cells, which it then took as fanout buffers: two sg13g2_dlygate4sd3_1
+# (0.86 and 0.88 ns) on the top's u_group0/cfg_ack path missed setup by
+# 0.030 ns at the aged slow corner in flat timing (run channelizer_route_4).
+# Hold repair, after it, still uses ECO_DELAY_CELL.
+export ECO_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 export SCAN_PORT_BUFFER = sg13g2_buf_2

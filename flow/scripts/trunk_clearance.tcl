@@ -1,0 +1,44 @@
+# Clearance between the clock trunks and other nets, after the ECO
+#
+# Runs in a session of its own (see trunk_guard.tcl). Measures every wire and
+# via pad on Metal4 and Metal5 against the trunks' drawn shapes. If none is
+# too close, it prints "trunk_clearance: clear" and writes nothing. Otherwise
+# it blocks the stretch beside the trunk on its layer, takes each such net's
+# wire away, routes it again (the trunks kept by route_keeping_trunks),
+# removes the blockages and writes the database back. The make rule runs it
+# until it prints the line above, and fails if a fourth session still finds a
+# net too close.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source $::env(PROJECT)/flow/scripts/trunk_guard.tcl
+set block [ord::get_db_block]
+set nets [trunk_nets $block]
+if {[llength $nets] == 0} {
+  error "trunk_clearance: no trunk nets"
+}
+
+set conflicts [trunk_clearance_conflicts $block $nets]
+if {[llength $conflicts] == 0} {
+  puts "trunk_clearance: clear, no Metal4/Metal5 shape too close to the [llength $nets] trunk nets"
+  exit 0
+}
+foreach conflict $conflicts {
+  lassign $conflict net box trunk_box
+  puts "trunk_clearance: [$net getName] $box too close to trunk shape $trunk_box"
+}
+
+global_route -start_incremental
+lassign [block_conflicts $block $conflicts] blocked obstructions
+global_route -end_incremental
+puts "trunk_clearance: [llength $blocked] nets routed again, [llength $obstructions] stretches blocked"
+set router_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/trunk_clearance_drc.rpt]
+set retrunked [route_keeping_trunks $block clock_trunk $router_args]
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+set left [trunk_clearance_conflicts $block $nets]
+puts "trunk_clearance: [llength $left] shapes still too close, $retrunked trunk nets routed again"
+check_antennas -report_file $::env(REPORTS_DIR)/trunk_clearance_antennas.log
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

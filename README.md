@@ -205,6 +205,7 @@ at commit 108603c, with eight threads, it took 23.
 checks: `make scan-shift` (every chain on the final netlists), `make reset-x`,
 and `make own-checks` (flat timing across both levels at every mode and
 corner, skew and insertion per clock, grid current density, floorplan and
-chains on the final databases). Each own check has a `-test` target that shows
-it failing on a bad input. Other targets: `make help`. `build/` holds every
+chains on the final databases, and off-grid pins only inside unaltered kit
+SRAMs at the top). Each own check has a `-test` target that shows it failing
+on a bad input. Other targets: `make help`. `build/` holds every
 result and is never committed.
