@@ -156,3 +156,14 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - 0 (6.3% of capacity)
      - 0 (router); kit deck in the sign-off run
      - 5,473,182 (flow's count, partitions included)
+   * - :doc:`channelizer_route_5` (partition part)
+     - ``channel_group``
+     - 063068c
+     - global route to GDS after the ECO and clearance, whole sign-off run (SIGNOFF PASS)
+     - 27,351
+     - 0.00 (worst +0.50)
+     - 0.00
+     - +0.14 (fresh fast, extracted)
+     - 0 (20.6% of capacity)
+     - 0 (router); kit deck clean in the sign-off run
+     - 679,302 (flow's count)

@@ -21,19 +21,20 @@ The design is not signed off. Both levels are built by `make` from the scan
 netlist to GDS at RTL commit 063068c, the RTL freeze (see below). The figures
 below come from the layouts of run `channelizer_route_4`, both levels built
 by `make` at flow commit 33bb466 (the partition from global routing, the top
-from synthesis), unless a row names another run.
+from synthesis), unless a row names another run. Run `channelizer_route_5`
+(flow commit d46b527) has signed the partition off; the top of that run is
+built on it and its sign-off is under way, so the top's rows still name run
+`channelizer_route_4`, whose top holds the partition of that run.
 
-**Partition.** Run `channelizer_route_4` (flow commit 33bb466, partition
+**Partition.** Run `channelizer_route_5` (flow commit d46b527, partition
 built again from global routing): its whole `signoff run` (with `--record`)
-ends SIGNOFF FAIL with 25 checks passing (setup +0.56 ns, hold +0.14 ns, LVS
-clean, IR 0.10%, every pin within its slew limit, worst 0.586 ns against
-0.595 ns). `routing` and `drc` find one Metal5 spacing conflict: a net that
-the ECO routed again lies 0.12 um from a 0.40 um trunk wire, because the
-router takes a routed trunk at the default 0.20 um width (pending).
-`electrical` failed only on its pending row, which the fixed slew made stale
-and which is now removed. All of the partition's Metal4 and Metal5 trunk wire
-is now drawn at 0.40 um; in the passes before, the antenna round had drawn it
-all at 0.20 um.
+ends **SIGNOFF PASS** with 28 checks passing (setup +0.557 ns, hold +0.140
+ns, LVS and the kit's DRC deck with its extra rules clean, IR 0.10%, every
+pin within its slew limit, worst 0.586 ns against 0.595 ns). The Metal5
+conflict of the pass before, a net that the ECO had routed again 0.12 um from
+a 0.40 um trunk, was moved by the new clearance step after the ECO, and its
+pending rows were removed. All of the partition's Metal4 and Metal5 trunk
+wire is drawn at 0.40 um.
 
 **Top.** Run `channelizer_route_4` built the top again from synthesis on
 this partition (flow commit 33bb466): rows stop 4 um from every block, the
@@ -68,9 +69,10 @@ of it (open items below).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition setup, every corner | 8.51 ns, slack >= 0 | met at all five corners in both modes, worst +0.56 ns (aged slow) | `signoff run` of `channel_group`, run `channelizer_route_4` |
-| Partition hold, every corner | slack >= 0, fresh and aged | met, worst +0.14 ns (fresh fast) | same run |
-| Partition DRC, LVS, antennas, routing | clean | LVS clean, no antenna, open or short; one Metal5 spacing conflict (2 routing markers, M5.b and M5.e in the kit deck with its extra rules) | same run, listed in `signoff/pending` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run` of `channel_group`, run `channelizer_route_5` |
+| Partition setup, every corner | 8.51 ns, slack >= 0 | met at all five corners in both modes, worst +0.557 ns (aged slow) | same run |
+| Partition hold, every corner | slack >= 0, fresh and aged | met, worst +0.140 ns (fresh fast) | same run |
+| Partition DRC, LVS, antennas, routing | clean | clean: LVS, the kit's DRC deck with its extra rules (the kit SRAMs black boxes), no antenna, open, short or routing marker | same run |
 | Partition static IR drop | 1% of the supply | 0.10% (1.21 mV on VSS) on the workload's 19.8 mW | same run |
 | Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | met, worst 0.586 ns against 0.595 ns (SRAM data pin, aged slow) | same run |
 | Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `make current-density` on the `ir` files of run `channelizer_route_4` |
@@ -100,22 +102,15 @@ of it (open items below).
 Open items, with their figures and causes, are listed in `signoff/pending`.
 The main ones:
 
-- Partition spacing: in a detailed route after the first, the router takes a
-  routed trunk wire at the default 0.20 um width whatever rule the net
-  carries, so a net that the ECO routes again can come within 0.12 um of a
-  0.40 um trunk (one net, `u_transpose_bank/net13387`). The trunk guard
-  keeps the trunks' own width but not other nets clear of it. In a trial on
-  the final database, blocking the conflicting wire's footprint and routing
-  the net again cleared it (run `channelizer_route_4`); that is not yet a
-  stage of the flow, and a change there rebuilds the top.
-- Top LVS and levels: the partition's report says FAIL (a pending row made
-  stale by this pass), so the top's `lvs` stops on `channel_group` and
-  `levels` fails. The partition must be signed off again first, then the
-  top's `lvs` and `levels` run again.
+- Top LVS and levels (run `channelizer_route_4`): that run's partition
+  report said FAIL, so the top's `lvs` stopped on `channel_group` and
+  `levels` failed. The partition now passes (run `channelizer_route_5`).
 - `signoff` checks the kit's SRAMs inside the partitions' GDS at the top,
   though it leaves them unchecked at the level that places them: 9,216
-  `metal1_pin` shapes off the grid inside them (a `tool:` row). No own check
-  stands in yet.
+  `metal1_pin` shapes off the grid inside them (a `tool:` row).
+  `make kit-sram-offgrid` stands in: every off-grid `metal1_pin` shape of
+  the top's checked GDS lies inside a kit SRAM instance whose layout equals
+  the kit's (PASS on run `channelizer_route_4`).
 - The top's worst setup path (`u_group0/cfg_ack` to `s_axi_rdata[24]`) meets
   by only 0.048 ns at the aged slow corner in sign-off, against +0.55 ns at
   the fresh slow one, and flat timing misses it by 0.030 ns (pending row
@@ -131,9 +126,16 @@ The main ones:
   off the via (by the fewest cuts of the vias between the two nodes). The
   second is an estimate of which via carries the current.
 - The flow's own IR analysis of the top, with its default activity, reads
-  33.8 mV on VDD and 34.3 mV on VSS, against 19.6 mV and 13.3 mV on the pass
-  before, with the grid drawn the same. The cause is not traced; sign-off's
-  `ir` check is the figure that counts.
+  33.8 mV on VDD and 34.3 mV on VSS in run `channelizer_route_4`, against
+  19.6 mV and 13.3 mV on the pass before, with the grid drawn the same. Read
+  from its voltage file (PSM at the slow corner, 0.27 W of default-activity
+  power, against sign-off's 161.7 mW), the worst VDD nodes are Metal1 rails
+  of the top's own multiplier logic halfway between two via stacks to
+  TopMetal1, which stand 75.6 um apart (1,040 of 1.76 million nodes drop more
+  than 10 mV, in about twenty patches). The patches follow where placement
+  puts the densest logic, which changes between passes. The rail pitch of the
+  via stacks was not changed; sign-off's `ir` check (0.13%) is the figure
+  that counts.
 - The design is about twice the requirements' cell estimate, so the partition
   and the die are larger than the plan's, which needs the same review again.
 - Surviving mutants that the top ports cannot show: at the partition a
