@@ -174,16 +174,21 @@ check-floorplan-final:
 	exit $$status
 
 # Off-grid pins of the kit's SRAMs at the top
-# Stands in for the top's metal1_pin off-grid rule inside the partitions' kit
-# SRAMs, which sign-off leaves unchecked at the partition (see README). Reads
-# the GDS that the top's sign-off run checked.
+# Sign-off's DRC takes the kit's SRAMs as black boxes, and at the top takes a
+# partition that has passed its own run as one too; with a partition whose
+# report says FAIL, it checked the partitions' SRAMs inside their GDS and
+# found the kit's own off-grid metal1 pins (see README). This check reads the
+# top's final GDS from the flow, partitions and SRAMs drawn in full: every
+# off-grid metal1 pin must lie inside a kit SRAM whose layout equals the
+# kit's.
 KIT_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 KIT_OFFGRID_OUT = $(CHECKS_OUT)/kit_sram_offgrid
+KIT_OFFGRID_GDS ?= $(CHECKS_RESULTS)/channelizer/eco/6_final.gds
 kit_offgrid_run = $(PYTHON_EXE) $(ROOT)/scripts/kit_sram_offgrid.py --kit $(KIT_SRAM_GDS) --gds $(1) --top $(2)
 
 kit-sram-offgrid:
 	@mkdir -p $(KIT_OFFGRID_OUT)
-	@set -o pipefail; $(call kit_offgrid_run,$(SIGNOFF_OUT)/channelizer/drc/checked.gds,channelizer) | tee $(KIT_OFFGRID_OUT)/channelizer.log
+	@set -o pipefail; $(call kit_offgrid_run,$(KIT_OFFGRID_GDS),channelizer) | tee $(KIT_OFFGRID_OUT)/channelizer.log
 
 # Show that it fails on an off-grid pin outside an SRAM, on an SRAM cell that
 # differs from the kit's, and on a layout without SRAMs

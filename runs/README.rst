@@ -167,3 +167,14 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - 0 (20.6% of capacity)
      - 0 (router); kit deck clean in the sign-off run
      - 679,302 (flow's count)
+   * - :doc:`channelizer_route_5`
+     - ``channelizer``
+     - 063068c
+     - placement to GDS after the ECO and clearance, whole sign-off run (SIGNOFF PASS)
+     - 35,389 (with 4 partitions and 3 SRAMs)
+     - 0.00 (worst +0.45)
+     - 0.00
+     - +0.10 (fresh fast, extracted)
+     - 0 (6.28% of capacity)
+     - 0 (router); kit deck clean in the sign-off run
+     - 5,472,707 (flow's count, partitions included)

@@ -1,9 +1,11 @@
 """Off-grid pin shapes inside the kit's SRAMs, at a level that holds partitions.
 
 The sign-off command leaves the kit's SRAMs out of DRC at the level that
-places them, but at the top it checks them inside each partition's GDS, where
-their own metal1 pin shapes lie off the 5 nm drawing grid. This check stands in
-for that rule there. It passes when:
+places them, and at the top it takes a partition that passed its own run as a
+black box. With a partition whose report said FAIL, it checked the partitions'
+SRAMs inside their GDS, where their own metal1 pin shapes lie off the 5 nm
+drawing grid. This check reads the whole layout, partitions and SRAMs drawn in
+full. It passes when:
 
 - every off-grid shape on the given layer (metal1 pin, 8/2, by default) lies
   wholly inside an instance of a kit SRAM cell, and

@@ -9,22 +9,28 @@ each, which weight each channel's 32 bins and return to the time domain with a
 32-point inverse FFT. The core clock is 117.5 MHz, control is AXI4-Lite, and
 each partition sends its channels on an AXI4-Stream without TREADY.
 
-![Routed partition, run channel_group_route_2](runs/images/channel_group_route_2.png)
+![Routed top, run channelizer_route_5](runs/images/channelizer_route_5.png)
 
-The picture shows the routed partition of run `channel_group_route_2` (1,600 x 684 um): the two transpose
-banks along the north edge, the weight memory in the south-west corner and the
+The picture shows the signed-off top of run `channelizer_route_5` (4,091 x
+2,922 um): the four partitions stacked along the east edge, the forward
+FFT's two delay SRAMs and the overlap buffer SRAM in the west half, the monitor
+keep-out, and the top's own logic between them. The partition of the same
+run is in `runs/images/channel_group_route_5.png`: the two transpose banks
+along the north edge, the weight memory in the south-west corner and the
 inverse FFT and weighting logic between them.
 
 ## Status
 
-The design is not signed off. Both levels are built by `make` from the scan
-netlist to GDS at RTL commit 063068c, the RTL freeze (see below). The figures
-below come from the layouts of run `channelizer_route_4`, both levels built
-by `make` at flow commit 33bb466 (the partition from global routing, the top
-from synthesis), unless a row names another run. Run `channelizer_route_5`
-(flow commit d46b527) has signed the partition off; the top of that run is
-built on it and its sign-off is under way, so the top's rows still name run
-`channelizer_route_4`, whose top holds the partition of that run.
+Both levels pass sign-off: `signoff run` ends SIGNOFF PASS on the partition
+`channel_group` and on the top `channelizer`, each in a whole run with
+`--record`, and the project's own checks pass at both levels. Both levels are
+built by `make` from the scan netlist to GDS at RTL commit 063068c, the RTL
+freeze (see below). The figures below come from the layouts of run
+`channelizer_route_5`, both levels built by `make` at flow commit d46b527
+(the partition from global routing with eight threads, the top from
+placement with eleven, `FLOW_CORES=11`), unless a row names another run. A
+whole `make signoff` from a clean checkout has not been run (see open
+items).
 
 **Partition.** Run `channelizer_route_5` (flow commit d46b527, partition
 built again from global routing): its whole `signoff run` (with `--record`)
@@ -36,36 +42,32 @@ a 0.40 um trunk, was moved by the new clearance step after the ECO, and its
 pending rows were removed. All of the partition's Metal4 and Metal5 trunk
 wire is drawn at 0.40 um.
 
-**Top.** Run `channelizer_route_4` built the top again from synthesis on
-this partition (flow commit 33bb466): rows stop 4 um from every block, the
-keep-out's edges lie on the 5 nm grid, and all 66,505 um of Metal4 and Metal5
-trunk wire is drawn at 0.40 um, with only 2 trunk nets routed again in the
-antenna rounds and 4 in the ECO (363 each on the pass before). Flow figures:
-setup +0.37 ns, hold +0.09 ns on the flow's extraction, no overflow, no router
-or antenna violation. Its whole sign-off run (with `--record`, 12 threads,
-started after the partition's had ended) ends SIGNOFF FAIL with 27 checks
-passing, among them routing (no marker, where the pass before had 340),
-parasitics, electrical (every pin within its limit), slack (70 of 70, setup
-+0.048 ns at the aged slow corner, hold +0.094 ns), clocks, ir (0.13%), power
-(161.7 mW) and macros. `drc` (main rules) no longer finds the trunk spacing,
-NW.b1 and keep-out off-grid markers, but finds the partition's one spacing
-conflict once in each instance (4 M5.b, 4 M5.e) and 9,216 `metal1_pin`
-shapes off the 5 nm grid, every one inside a kit SRAM of a partition. The
-command leaves the kit's SRAMs unchecked at the level that places them but
-checks them inside the partitions' GDS at the top; this is listed as a
-`tool:` row in `signoff/pending`, and no own check stands in for it yet. `lvs`
-stops on an error for `channel_group` and `levels` fails, because the
-partition's own report says FAIL: its electrical check failed on a pending
-row that this pass made stale, which was removed only after that run. A run
-of the partition again, then of the top's lvs and levels, is the next step.
+**Top.** Run `channelizer_route_5` built the top again from placement on
+this partition (flow commit d46b527). The ECO's slew repair no longer takes
+delay cells as fanout buffers, and the clearance step after the ECO found no
+net too close to a trunk. Flow figures: setup +0.45 ns, hold +0.10 ns on the
+flow's extraction, no overflow, no router or antenna violation, all 63,876 um
+of Metal4 and Metal5 trunk wire (376 nets) at 0.40 um. Its whole sign-off run
+(with `--record`, 13 threads, started after the partition's had ended) ends
+**SIGNOFF PASS** with 30 checks passing: slack 70 of 70 (setup +0.289 ns at
+the aged slow corner, on `scan_in[36]` into `u_group0/scan_in[12]`; hold
++0.092 ns at the fresh fast corner), LVS (1,758,058 instances, 51,524 nets,
+481 ports), DRC (main rules; the kit's extra rules are not run on a design of
+over 10,000 cells), routing, electrical, clocks, ir (0.13%), power (161.6 mW),
+levels and goals. With the partition's report at PASS, the command takes the
+partition as a black box at the top, as it does the kit's SRAMs; the 9,216
+off-grid `metal1_pin` shapes of the kit SRAMs that it found inside the
+partitions in run `channelizer_route_4`, when that report said FAIL, are not
+checked at either level now, and their `tool:` row is closed.
+`make kit-sram-offgrid` checks the top's whole GDS for them instead.
 
-The top's worst setup path, `u_group0/cfg_ack` to
-`u_axi_slave/s_axi_rdata[24]`, has +0.55 ns at the fresh slow corner and
-+0.048 ns at the aged one, where the pass before met +0.39 ns, and flat
-timing across both levels misses it by 0.030 ns. It runs through two delay
-cells (`sg13g2_dlygate4sd3_1`, 1.74 ns together) that the ECO's design
-repair took as fanout buffers once the two smallest buffers were left out
-of it (open items below).
+Flat timing across both levels passes at every mode and corner. The
+`cfg_ack` read path that missed by 0.030 ns in run `channelizer_route_4`
+now meets by 1.06 ns. The thinnest margin is +0.003 ns at the aged slow
+corner in mode `func`, at the scan data input of the first flop of a
+partition chain (`u_group0/u_transpose_bank/issue_channel[0]`), fed from the
+top's `scan_in[36]` port: the path that sign-off, through the partition's
+views, meets by +0.289 ns.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -75,21 +77,23 @@ of it (open items below).
 | Partition DRC, LVS, antennas, routing | clean | clean: LVS, the kit's DRC deck with its extra rules (the kit SRAMs black boxes), no antenna, open, short or routing marker | same run |
 | Partition static IR drop | 1% of the supply | 0.10% (1.21 mV on VSS) on the workload's 19.8 mW | same run |
 | Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | met, worst 0.586 ns against 0.595 ns (SRAM data pin, aged slow) | same run |
-| Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `make current-density` on the `ir` files of run `channelizer_route_4` |
-| Top grid current density | 70% of the LEF's DC limits | worst 23.0% of the 70% table (a Metal1 rail), PASS; every solver segment matched, SRAM stack pads and strap-crossing vias included | `make current-density` on the `ir` files of run `channelizer_route_4` |
-| Top setup and hold, every mode and corner | slack >= 0 | +0.048 ns setup (aged slow, `u_group0/cfg_ack` to `s_axi_rdata[24]`), +0.094 ns hold (fresh fast) | `signoff run` of `channelizer`, run `channelizer_route_4` |
+| Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `make current-density` on the `ir` files of run `channelizer_route_5` |
+| Top grid current density | 70% of the LEF's DC limits | worst 24.3% of the 70% table (a Metal1 rail), PASS; every solver segment matched, SRAM stack pads and strap-crossing vias included | `make current-density` on the `ir` files of run `channelizer_route_5` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `signoff run` of `channelizer`, run `channelizer_route_5` |
+| Top setup and hold, every mode and corner | slack >= 0 | +0.289 ns setup (aged slow, `scan_in[36]` to `u_group0/scan_in[12]`), +0.092 ns hold (fresh fast) | same run |
 | Top transition and parasitics | Liberty and 1.2 ns limits, every net extracted | met; every net extracted | same run |
-| Top static IR drop and power | 2% of the supply | 0.13% (1.51 mV on VDD), 161.7 mW on the workload | same run |
-| Top DRC and LVS | clean | kit DRC main rules: 4 M5.b and 4 M5.e (the partition's one conflict in each instance), 9,216 `metal1_pin` off-grid, all inside the partitions' kit SRAMs (a `tool:` row; extra rules not run); LVS stopped on the partition's FAIL report | same run, listed in `signoff/pending` |
+| Top static IR drop and power | 2% of the supply | 0.13% (1.55 mV on VDD), 161.6 mW on the workload | same run |
+| Top DRC and LVS | clean | clean: the kit's DRC main rules (extra rules not run at this size), LVS with the signed-off partition and the kit SRAMs as black boxes | same run |
+| Kit SRAMs' off-grid pins in the top's whole GDS | only the kit's own, unaltered | 11,264 off-grid `metal1_pin` markers, all inside the 15 kit SRAM instances, each SRAM cell equal to the kit's layout on every layer: PASS | `make kit-sram-offgrid` on the flow's final GDS of run `channelizer_route_5` |
 | Top routing | clean | clean (no marker, no open or short) | same run |
-| Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | FAIL in 1 of 10 sessions: setup -0.030 ns at the aged slow corner (axi_clk, `u_group0/cfg_ack` to `s_axi_rdata[24]`); elsewhere worst setup +0.053 ns (core_clk, aged slow), hold +0.099 ns (fresh fast), skew at most 0.49 ns (core_clk), insertion at most 3.87 ns (axi_clk) | `make flat-timing` on both sign-off runs of run `channelizer_route_4`, listed in `signoff/pending` |
-| Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 66,505 um at the top (379 nets) | flow final reports, run `channelizer_route_4` |
-| SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | `signoff run` of `channelizer`, run `channelizer_route_4` |
-| Top routing, flow | no overflow | 6.3% of capacity, no overflow, 0 router and antenna violations | flow reports, run `channelizer_route_4` |
-| Flow's own IR analysis, top, default activity | 2% of the supply (the top's share of 3% per rail) | 33.8 mV on VDD and 34.3 mV on VSS, 2.8% and 2.9%, over the top's share in this estimate (19.6 and 13.3 mV on the pass before, with the grid drawn the same; cause not traced); sign-off's solve with the workload's activity gives 0.13% | flow final report, run `channelizer_route_4` |
-| Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_4` |
-| Floorplan, corridor and keep-out | as planned | every item passes at both levels (keep-out centre 1,431.86, 1,753.16 um) | `make check-floorplan-final` on the final databases of run `channelizer_route_4` |
-| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | the two whole sign-off runs of run `channelizer_route_4` |
+| Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | PASS in all 10 sessions: worst setup +0.003 ns (core_clk, aged slow, scan data input of `u_group0/u_transpose_bank/issue_channel[0]`), axi_clk +1.06 ns, hold +0.098 ns (fresh fast), skew at most 0.51 ns (core_clk), insertion at most 3.87 ns (axi_clk) | `make flat-timing` on both sign-off runs of run `channelizer_route_5` |
+| Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 63,876 um at the top (376 nets); no other net closer than the spacing table allows | flow final reports and clearance step, run `channelizer_route_5` |
+| SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | `signoff run` of `channelizer`, run `channelizer_route_5` |
+| Top routing, flow | no overflow | 6.28% of capacity, no overflow, 0 router and antenna violations | flow reports, run `channelizer_route_5` |
+| Flow's own IR analysis, top, default activity | 2% of the supply (the top's share of 3% per rail) | 39.7 mV on VDD and 33.3 mV on VSS, 3.3% and 2.8%, over the top's share in this estimate (Metal1 rails halfway between via stacks 75.6 um apart, under the densest logic; see open items); sign-off's solve with the workload's activity gives 0.13% | flow final report, run `channelizer_route_5` |
+| Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_5` |
+| Floorplan, corridor and keep-out | as planned | every item passes at both levels (keep-out centre 1,431.86, 1,753.16 um; partition utilization 63.2% after routing) | `make check-floorplan-final` on the final databases of run `channelizer_route_5` |
+| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | the two whole sign-off runs of run `channelizer_route_5` |
 | FFT block acceptance | at most 256 core cycles | 256 | bench `workload` in both sign-off runs |
 | Samples lost while out of reset | 0 | 0 | same |
 | Coverage | 90% of lines and branches | partition 98.1% lines and 96.8% branches, top 98.8% and 98.1% | `signoff --only coverage`, commit ab9164b |
@@ -99,36 +103,47 @@ of it (open items below).
 | Partition size at 54% utilization | 1,600 x 470 um planned | 1,600 x 684 um | run `channel_group_place_2` |
 | Die | near 1.4:1, partitions at 54% | 4,091 x 2,922 um (1.4:1), corridor 944 um | `make check-floorplan-final` |
 
-Open items, with their figures and causes, are listed in `signoff/pending`.
-The main ones:
+Open items, with their figures and causes, are listed in `signoff/pending`
+(the planned cell count and partition height, and the locked size limits
+that misstate the requirements). Weaknesses and checks left out:
 
-- Top LVS and levels (run `channelizer_route_4`): that run's partition
-  report said FAIL, so the top's `lvs` stopped on `channel_group` and
-  `levels` failed. The partition now passes (run `channelizer_route_5`).
-- `signoff` checks the kit's SRAMs inside the partitions' GDS at the top,
-  though it leaves them unchecked at the level that places them: 9,216
-  `metal1_pin` shapes off the grid inside them (a `tool:` row).
-  `make kit-sram-offgrid` stands in: every off-grid `metal1_pin` shape of
-  the top's checked GDS lies inside a kit SRAM instance whose layout equals
-  the kit's (PASS on run `channelizer_route_4`).
-- The top's worst setup path (`u_group0/cfg_ack` to `s_axi_rdata[24]`) meets
-  by only 0.048 ns at the aged slow corner in sign-off, against +0.55 ns at
-  the fresh slow one, and flat timing misses it by 0.030 ns (pending row
-  `flat-timing`). The path runs through two `sg13g2_dlygate4sd3_1` (0.86
-  and 0.88 ns) that the ECO's design repair took as fanout buffers once
-  `sg13g2_buf_1` and `sg13g2_buf_2` were left out of it; the partition's ECO
-  put in one more. The delay cells are to be left out of that repair as well,
-  which rebuilds both levels from their ECO. On the pass before the path met
-  by +0.39 ns.
+- A whole `make signoff` from a clean checkout has not been run. The figures
+  above come from the stage-by-stage `make` build of the same commits, the
+  top with `FLOW_CORES=11`, and the detailed router's result depends on its
+  thread count.
+- Flat timing meets the thinnest path by only 0.003 ns (aged slow, mode
+  `func`): the top's `scan_in[36]` port into the partition's `scan_in[12]`
+  and on to the scan data input of its chain's first flop. Sign-off, which
+  times the partition by its Liberty views, gives the same path +0.289 ns;
+  the 0.29 ns between the two was not traced.
+- Sign-off's DRC at the top does not look inside the signed-off partition or
+  the kit's SRAMs, and runs the kit's main rules only (its extra rules are
+  left out on a design of over 10,000 cells; the partition's own run had
+  them). Neither level's run checked metal density. `make kit-sram-offgrid`
+  holds the SRAMs in the top's whole GDS to the kit's layout; no own check
+  runs the deck over the whole flat top.
+- The top's worst flow-stage figures are near their limits: the flow's IR
+  estimate of the top exceeds the top's 2% share (below), and the partition's
+  worst slew is 0.586 ns against 0.595 ns.
+- The clearance step after the ECO blocks and reroutes nets in sessions of
+  their own, because the router read a blockage only on its first run in a
+  session (a trial, not a documented behaviour). Detailed routes inside the
+  ECO and antenna sessions still see trunks at 0.20 um; the step catches what
+  they draw too close.
+- `trunk_guard.tcl` walks a wire's path shapes in three procedures
+  (signature, metal boxes, widths); folding them into one would change a
+  hashed flow input and make the built databases stale against the commit,
+  so it waits for the next flow change.
 - The top's grid current density judges two kinds of solver segment without
   a wire of their own: the Metal5 pads of the via stacks onto the SRAMs' pins
   (at the pad's width), and TopVia2 vias whose solver nodes lie a few microns
   off the via (by the fewest cuts of the vias between the two nodes). The
   second is an estimate of which via carries the current.
 - The flow's own IR analysis of the top, with its default activity, reads
-  33.8 mV on VDD and 34.3 mV on VSS in run `channelizer_route_4`, against
-  19.6 mV and 13.3 mV on the pass before, with the grid drawn the same. Read
-  from its voltage file (PSM at the slow corner, 0.27 W of default-activity
+  39.7 mV on VDD and 33.3 mV on VSS in run `channelizer_route_5`
+  (33.8 mV and 34.3 mV in run `channelizer_route_4`, 19.6 mV and 13.3 mV on
+  the pass before, with the grid drawn the same). Read from its voltage file
+  of run `channelizer_route_4` (PSM at the slow corner, 0.27 W of default-activity
   power, against sign-off's 161.7 mW), the worst VDD nodes are Metal1 rails
   of the top's own multiplier logic halfway between two via stacks to
   TopMetal1, which stand 75.6 um apart (1,040 of 1.76 million nodes drop more
@@ -145,8 +160,6 @@ The main ones:
   withdrawn-request pulse that only an AXI reset can cause.
 - The four-state simulation cannot show an unknown on the stream outputs,
   because Icarus takes an unknown `if` condition as false.
-- A whole `make signoff` from a clean checkout has not been run; the figures
-  above come from the stage-by-stage build of the same commits.
 - After a fix to `scan_stitch.tcl` (commit a635dcb), the
   partition's placement stamp in `build/` was renewed by hand instead of
   placing it again: the new chain-end rule gives the same order for every
