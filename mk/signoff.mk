@@ -3,9 +3,13 @@
 SIGNOFF_JOBS ?= 4
 
 # Build both levels to GDS and sign each off
-# The partition is signed off first, since the top's levels check reads its
-# report. The project's own checks follow, and every step runs even when one
-# before it fails, so that every miss is known.
+# The partition's sign-off runs beside the top's build, which needs only the
+# partition's views; the top is signed off once the partition's run has
+# ended, since the top's levels, DRC and LVS checks read its report. The
+# project's own checks follow, and every step runs even when one before it
+# fails, so that every miss is known. With the default threads (eight for
+# the partition's flow, eleven for the top's, four for each sign-off run) the
+# side-by-side step uses fifteen.
 signoff-channel_group: eco-channel_group
 	cd $(ROOT) && signoff run signoff/channel_group.toml -j $(SIGNOFF_JOBS)
 
@@ -14,7 +18,8 @@ signoff-channelizer: eco-channelizer
 
 signoff:
 	@status=0; \
-	for target in signoff-channel_group signoff-channelizer scan-shift reset-x own-checks; do \
+	$(MAKE) --no-print-directory -k -j2 signoff-channel_group eco-channelizer || { echo "signoff: the partition's sign-off or the top's build failed"; status=1; }; \
+	for target in signoff-channelizer scan-shift reset-x own-checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
