@@ -211,16 +211,19 @@ match nothing, macro legality, supply connections, each seen to fail on a
 faulty constraint file), holds it to the floorplan and scan targets with
 `scripts/check_floorplan.tcl` (seen to fail on a turned bank), and runs
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. A whole CI run took 33 minutes on a clean clone at commit 077281c
-(`.ci/run` with an empty HOME, held to three cores beside a sign-off run);
-at commit 108603c, with eight threads, it took 23.
+netlist. A whole CI run took 26 minutes on a clean clone at commit f9b96c3
+(`.ci/run` with an empty HOME, held to eight cores), and 33 minutes at
+commit 077281c held to three cores beside a sign-off run.
 
 `make signoff` builds both levels to GDS through their ECO, runs the whole
-`signoff run` of the partition and then of the top, and the project's own
-checks: `make scan-shift` (every chain on the final netlists), `make reset-x`,
-and `make own-checks` (flat timing across both levels at every mode and
-corner, skew and insertion per clock, grid current density, floorplan and
-chains on the final databases, and off-grid pins only inside unaltered kit
-SRAMs at the top). Each own check has a `-test` target that shows it failing
-on a bad input. Other targets: `make help`. `build/` holds every
-result and is never committed.
+`signoff run` of the partition beside the top's build and then that of the
+top, and the project's own checks: `make scan-shift` (every chain on the
+final netlists), `make reset-x`, and `make own-checks` (flat timing across
+both levels at every mode and corner, skew and insertion per clock, grid
+current density, floorplan and chains on the final databases, and off-grid
+pins only inside unaltered kit SRAMs at the top). Each own check has a
+`-test` target that shows it failing on a bad input. Each level's flow runs
+with its own thread count, `FLOW_CORES_channel_group` (default 8) and
+`FLOW_CORES_channelizer` (default 11), as run `channelizer_route_5` was
+built. Other targets: `make help`. `build/` holds every result and is never
+committed.
