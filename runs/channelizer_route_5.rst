@@ -239,7 +239,24 @@ with setup above 6 ns. The ``cfg_ack`` read path (axi_clk) now meets by
 
 That endpoint is the first flop of the partition chain fed by the top's
 ``scan_in[36]``, the path that sign-off meets by 0.289 ns through the
-partition's views; the difference was not traced.
+partition's views. A flat session of this mode and corner, run again with a
+full report of the path, shows where its time goes:
+
+.. code-block:: text
+
+                     4.255    7.689 ^ input external delay
+   0.144    0.473    0.580    9.536 ^ place23960/X (sg13g2_buf_2)
+            0.481    0.050    9.586 ^ u_group0/hold13310/A (sg13g2_dlygate4sd3_1)
+   0.004    0.061    0.839   10.425 ^ u_group0/hold13310/X (sg13g2_dlygate4sd3_1)
+   0.005    0.066    0.656   11.082 ^ u_group0/hold10737/X (sg13g2_dlygate4sd3_1)
+                             11.255   data arrival time
+                             11.258   data required time
+
+Two ``sg13g2_buf_2`` repeaters at the top (``place23961``,
+``place23960``) take 1.09 ns and bring the partition's pin 0.48 ns of slew,
+and two hold delay cells that the partition's own repair put on
+``scan_in[12]`` take 1.50 ns. Where the views and the flat session part by
+0.29 ns was not found.
 
 ``make current-density``: PASS at both levels, worst 23.3% of the table at
 the partition (a Metal1 rail) and 24.3% at the top (a VSS Metal1 rail).

@@ -113,9 +113,13 @@ that misstate the requirements). Weaknesses and checks left out:
   thread count.
 - Flat timing meets the thinnest path by only 0.003 ns (aged slow, mode
   `func`): the top's `scan_in[36]` port into the partition's `scan_in[12]`
-  and on to the scan data input of its chain's first flop. Sign-off, which
-  times the partition by its Liberty views, gives the same path +0.289 ns;
-  the 0.29 ns between the two was not traced.
+  and on to the scan data input of its chain's first flop. Its report shows
+  4.255 ns of input budget, two `sg13g2_buf_2` repeaters at the top
+  (`place23961`, `place23960`, 1.09 ns, reaching the partition's pin at
+  0.48 ns of slew) and two hold delay cells inside the partition on
+  `scan_in[12]` (`hold13310`, `hold10737`, 1.50 ns). Sign-off, which times
+  the partition by its Liberty views, gives the same path +0.289 ns; where
+  the views and the flat session part by 0.29 ns was not found.
 - Sign-off's DRC at the top does not look inside the signed-off partition or
   the kit's SRAMs, and runs the kit's main rules only (its extra rules are
   left out on a design of over 10,000 cells; the partition's own run had
