@@ -1,6 +1,10 @@
 # Whole sign-off
 
+# Threads of each level's sign-off run: four for the partition's, beside the
+# top's flow, and thirteen for the top's, which runs alone
 SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS_channel_group ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_channelizer ?= 13
 
 # Build both levels to GDS and sign each off
 # The partition's sign-off runs beside the top's build, which needs only the
@@ -8,13 +12,13 @@ SIGNOFF_JOBS ?= 4
 # ended, since the top's levels, DRC and LVS checks read its report. The
 # project's own checks follow, and every step runs even when one before it
 # fails, so that every miss is known. With the default threads (eight for
-# the partition's flow, eleven for the top's, four for each sign-off run) the
-# side-by-side step uses fifteen.
+# the partition's flow, eleven for the top's, four for the partition's
+# sign-off run) the side-by-side step uses fifteen.
 signoff-channel_group: eco-channel_group
-	cd $(ROOT) && signoff run signoff/channel_group.toml -j $(SIGNOFF_JOBS)
+	cd $(ROOT) && signoff run signoff/channel_group.toml -j $(SIGNOFF_JOBS_channel_group)
 
 signoff-channelizer: eco-channelizer
-	cd $(ROOT) && signoff run signoff/channelizer.toml -j $(SIGNOFF_JOBS)
+	cd $(ROOT) && signoff run signoff/channelizer.toml -j $(SIGNOFF_JOBS_channelizer)
 
 signoff:
 	@status=0; \
