@@ -229,5 +229,6 @@ pins only inside unaltered kit SRAMs at the top). Each own check has a
 `-test` target that shows it failing on a bad input. Each level's flow runs
 with its own thread count, `FLOW_CORES_channel_group` (default 8) and
 `FLOW_CORES_channelizer` (default 11), as run `channelizer_route_5` was
-built. Other targets: `make help`. `build/` holds every result and is never
+built; the sign-off runs take four threads for the partition and thirteen
+for the top (`SIGNOFF_JOBS_channel_group`, `SIGNOFF_JOBS_channelizer`). Other targets: `make help`. `build/` holds every result and is never
 committed.
