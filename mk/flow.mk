@@ -11,6 +11,8 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 # The flow's own make runs one step at a time, also under make -j
 FLOW_MAKE_BASE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK)
 FLOW_MAKE = $(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES)
+# The flow's make for one level, with that level's threads and configuration
+level_flow = $(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk
 LONGLIFE_STAMP = $(BUILD)/longlife/stamp.json
 FLOW_LEVELS = channel_group channelizer
 ABSTRACT = $(FLOW_WORK)/abstract/channel_group
@@ -67,17 +69,17 @@ $(FLOW_STAMPS)/$(1).place.hash: FORCE $(3)
 	  $(if $(3),$(ABSTRACT_LIBS))
 
 $(FLOW_STAMPS)/$(1).synth: $(FLOW_STAMPS)/$(1).synth.hash
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-yosys-canonicalize do-yosys do-1_synth
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-synth-report
+	$(call level_flow,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	$(call level_flow,$(1)) do-synth-report
 	touch $$@
 
 $(FLOW_STAMPS)/$(1).floorplan: $(FLOW_STAMPS)/$(1).synth $(FLOW_STAMPS)/$(1).floorplan.hash
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-floorplan
+	$(call level_flow,$(1)) do-floorplan
 	touch $$@
 
 $(FLOW_STAMPS)/$(1).place: $(FLOW_STAMPS)/$(1).floorplan $(FLOW_STAMPS)/$(1).place.hash
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-place
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk RUN_SCRIPT=$(ROOT)/flow/scripts/report_placed.tcl \
+	$(call level_flow,$(1)) do-place
+	$(call level_flow,$(1)) RUN_SCRIPT=$(ROOT)/flow/scripts/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=3_place_timing run
 	touch $$@
 
@@ -98,20 +100,20 @@ $(FLOW_STAMPS)/$(1).eco.hash: FORCE
 	  $(ROOT)/flow/scripts/scan_port_buffers.tcl
 
 $(FLOW_STAMPS)/$(1).cts: $(FLOW_STAMPS)/$(1).place $(FLOW_STAMPS)/$(1).cts.hash
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-cts
+	$(call level_flow,$(1)) do-cts
 	touch $$@
 
 $(FLOW_STAMPS)/$(1).grt: $(FLOW_STAMPS)/$(1).cts $(FLOW_STAMPS)/$(1).route.hash
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-5_1_grt
+	$(call level_flow,$(1)) do-5_1_grt
 	touch $$@
 
 $(FLOW_STAMPS)/$(1).route: $(FLOW_STAMPS)/$(1).grt
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call level_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 $(FLOW_STAMPS)/$(1).finish: $(FLOW_STAMPS)/$(1).route $(FLOW_STAMPS)/$(1).finish.hash
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-finish
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk do-gds
+	$(call level_flow,$(1)) do-finish
+	$(call level_flow,$(1)) do-gds
 	touch $$@
 
 # The ECO works on a copy of the routed database in the eco variant, whose
@@ -119,16 +121,16 @@ $(FLOW_STAMPS)/$(1).finish: $(FLOW_STAMPS)/$(1).route $(FLOW_STAMPS)/$(1).finish
 $(FLOW_STAMPS)/$(1).eco: $(FLOW_STAMPS)/$(1).finish $(FLOW_STAMPS)/$(1).eco.hash
 	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/$(1)/eco
 	cp $(FLOW_WORK)/results/ihp-sg13g2/$(1)/base/6_final.{odb,sdc,spef} $(FLOW_WORK)/results/ihp-sg13g2/$(1)/eco/
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco_hold.tcl \
+	$(call level_flow,$(1)) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_hold run
 	for round in 1 2 3 4; do \
-	  $(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/trunk_clearance.tcl \
+	  $(call level_flow,$(1)) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/trunk_clearance.tcl \
 	    RUN_LOG_NAME_STEM=6_0_trunk_clearance_$$$$round run || exit 1; \
 	  if grep -q '^trunk_clearance: clear' $(FLOW_WORK)/logs/ihp-sg13g2/$(1)/eco/6_0_trunk_clearance_$$$$round.log; then break; fi; \
 	  if [ $$$$round -eq 4 ]; then echo "trunk_clearance: nets still too close to a trunk after three rounds"; exit 1; fi; \
 	done
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=eco do-6_report
-	$(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_VARIANT=eco do-gds
+	$(call level_flow,$(1)) FLOW_VARIANT=eco do-6_report
+	$(call level_flow,$(1)) FLOW_VARIANT=eco do-gds
 	touch $$@
 
 synth-$(1): $(LONGLIFE_STAMP) $(FLOW_STAMPS)/$(1).synth
@@ -153,7 +155,7 @@ $(eval $(call level_rules,channelizer,$(CHANNELIZER_RTL),$(ABSTRACT)/stamp))
 $(ABSTRACT)/stamp: $(FLOW_STAMPS)/channel_group.$(ABSTRACT_STAGE) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/flow/constraints/channel_group.sdc
 	@mkdir -p $(ABSTRACT)
 	for corner in $(VIEW_CORNERS); do \
-	  $(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_channel_group) DESIGN_CONFIG=$(ROOT)/flow/channel_group/config.mk RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
+	  $(call level_flow,channel_group) RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
 	    FLOW_VARIANT=$(ABSTRACT_VARIANT) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(ABSTRACT_SOURCE) \
 	    VIEW_DIR=$(ABSTRACT) run || exit 1; \
 	done

@@ -126,9 +126,9 @@ that misstate the requirements). Weaknesses and checks left out:
   them). Neither level's run checked metal density. `make kit-sram-offgrid`
   holds the SRAMs in the top's whole GDS to the kit's layout; no own check
   runs the deck over the whole flat top.
-- The top's worst flow-stage figures are near their limits: the flow's IR
-  estimate of the top exceeds the top's 2% share (below), and the partition's
-  worst slew is 0.586 ns against 0.595 ns.
+- Two figures sit at or near their limits: the flow's own IR estimate of the
+  top exceeds the top's 2% share (below; sign-off's solve gives 0.13%), and
+  the partition's worst slew in sign-off is 0.586 ns against 0.595 ns.
 - The clearance step after the ECO blocks and reroutes nets in sessions of
   their own, because the router read a blockage only on its first run in a
   session (a trial, not a documented behaviour). Detailed routes inside the
