@@ -5,6 +5,9 @@
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_channel_group ?= $(SIGNOFF_JOBS)
 SIGNOFF_JOBS_channelizer ?= 13
+# Extra flags of both runs, e.g. SIGNOFF_FLAGS=--record to add each run's
+# result to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # Build both levels to GDS and sign each off
 # The partition's sign-off runs beside the top's build, which needs only the
@@ -15,10 +18,10 @@ SIGNOFF_JOBS_channelizer ?= 13
 # the partition's flow, eleven for the top's, four for the partition's
 # sign-off run) the side-by-side step uses fifteen.
 signoff-channel_group: eco-channel_group
-	cd $(ROOT) && signoff run signoff/channel_group.toml -j $(SIGNOFF_JOBS_channel_group)
+	cd $(ROOT) && signoff run signoff/channel_group.toml -j $(SIGNOFF_JOBS_channel_group) $(SIGNOFF_FLAGS)
 
 signoff-channelizer: eco-channelizer
-	cd $(ROOT) && signoff run signoff/channelizer.toml -j $(SIGNOFF_JOBS_channelizer)
+	cd $(ROOT) && signoff run signoff/channelizer.toml -j $(SIGNOFF_JOBS_channelizer) $(SIGNOFF_FLAGS)
 
 signoff:
 	@status=0; \
