@@ -49,6 +49,8 @@ channelizer_CTS_SCRIPTS = $(ROOT)/flow/constraints/channelizer_cts.sdc $(ROOT)/f
 ROUTE_SCRIPTS = $(ROOT)/flow/scripts/antenna_rounds.tcl $(ROOT)/flow/scripts/trunk_guard.tcl
 channelizer_ROUTE_SCRIPTS = $(ROOT)/flow/scripts/channelizer_boundary_diodes.tcl
 channelizer_FINISH_INPUTS = $(FLOW_WORK)/results/ihp-sg13g2/channel_group/eco/6_final.gds
+# The partition's GDS exists only once its ECO stage has run
+channelizer_FINISH_DEPS = $(FLOW_STAMPS)/channel_group.eco
 FLOOR_SCRIPTS = $(ROOT)/flow/scripts/make_tracks.tcl $(ROOT)/flow/scripts/fastroute.tcl \
                 $(ROOT)/flow/scripts/scan_replace.tcl $(ROOT)/flow/scripts/read_registers.tcl
 
@@ -91,7 +93,7 @@ $(FLOW_STAMPS)/$(1).cts.hash: FORCE
 $(FLOW_STAMPS)/$(1).route.hash: FORCE
 	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Routing Finish $(ROUTE_SCRIPTS) $($(1)_ROUTE_SCRIPTS)
 
-$(FLOW_STAMPS)/$(1).finish.hash: FORCE
+$(FLOW_STAMPS)/$(1).finish.hash: FORCE $($(1)_FINISH_DEPS)
 	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Finish ECO $(ROOT)/flow/scripts/final_reports.tcl $(ROOT)/flow/scripts/trunk_guard.tcl $($(1)_FINISH_INPUTS)
 
 $(FLOW_STAMPS)/$(1).eco.hash: FORCE
