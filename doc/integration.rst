@@ -40,3 +40,32 @@ Weights
 
 The weight memories are RAMs and are not cleared by reset. Load both pages of
 every partition before you select them.
+
+Hand-over
+---------
+
+``make handover``, run after ``make signoff``, collects what the chip top
+needs into ``build/handover``, with a SHA-256 manifest:
+
+- ``channelizer/``: the routed top's GDS (the partitions and the kit SRAMs
+  inside it), its abstract LEF, its netlist with and without supply pins, and
+  one Liberty view for each of the five corners in ``lib/``;
+- ``channel_group/``: the same for the partition, whose views the top's own
+  sign-off reads;
+- ``longlife/longlife.py``: the long-life set-up, which derives the aged
+  and derated views from the kit's Liberty;
+- ``NOTE.md``: the one-page note of fresh and aged slack at every corner, at
+  each level and flat, and of grid current density, static drop and power at
+  both levels, written by ``scripts/handover_note.py`` from the sign-off
+  reports and the project's own checks.
+
+The top's views are written from the flat design, both levels' netlists and
+sign-off parasitics in one session, in mode ``func``, one corner a session,
+without port drivers. Their setup and hold constraints are single values
+taken at an ideal input transition, so a port that the chip drives with a slow
+transition needs more setup time and less hold time than its view gives. In a
+trial on the layouts of run ``channelizer_route_5`` at the aged slow corner,
+a 0.5 ns transition on every data input added 0.10 to 0.21 ns to each input's
+setup constraint and took as much from its hold constraint. Drive the block's
+inputs with sharp transitions, or keep that much margin on them in the chip's
+timing.

@@ -61,6 +61,9 @@ flat-timing:
 # The clock fault must raise skew, insertion and hold TNS and the input fault
 # setup TNS, each by at least 1 ns and to a FAIL. TNS is compared because the
 # worst path of a design that does not close yet may lie elsewhere.
+# The input fault is 1e7 ohms: at 1e6 ohms it added 3.87 ns to bin_valid on
+# the layouts of run channelizer_route_5, whose path then still met by
+# 1.997 ns at the fast corner, so the faulty design was not faulty.
 FLAT_TEST_OUT = $(CHECKS_OUT)/flat_timing_test
 FLAT_TEST_CORNER = fast_1p32V_m40C
 FLAT_TEST_SPEF = $(call flat_spef,channel_group,$(FLAT_TEST_CORNER))
@@ -68,7 +71,7 @@ FLAT_TEST_SPEF = $(call flat_spef,channel_group,$(FLAT_TEST_CORNER))
 flat-timing-test:
 	@mkdir -p $(FLAT_TEST_OUT)
 	cd $(ROOT) && python3 tests/cases/flat_timing/slow_port.py $(FLAT_TEST_SPEF) $(FLAT_TEST_OUT)/late_clock.spef --port clk --ohms 1e5
-	cd $(ROOT) && python3 tests/cases/flat_timing/slow_port.py $(FLAT_TEST_SPEF) $(FLAT_TEST_OUT)/slow_input.spef --port bin_valid --ohms 1e6
+	cd $(ROOT) && python3 tests/cases/flat_timing/slow_port.py $(FLAT_TEST_SPEF) $(FLAT_TEST_OUT)/slow_input.spef --port bin_valid --ohms 1e7
 	@echo "flat_timing_test: func $(FLAT_TEST_CORNER) as built, with a late partition clock and with a slow bin_valid"
 	@cd $(ROOT) && { \
 	  ( $(call flat_run,func,$(FLAT_TEST_CORNER),$(FLAT_TEST_OUT)/built.log,); echo $$? > $(FLAT_TEST_OUT)/built.status ) & \

@@ -118,8 +118,25 @@ that misstate the requirements). Weaknesses and checks left out:
   (`place23961`, `place23960`, 1.09 ns, reaching the partition's pin at
   0.48 ns of slew) and two hold delay cells inside the partition on
   `scan_in[12]` (`hold13310`, `hold10737`, 1.50 ns). Sign-off, which times
-  the partition by its Liberty views, gives the same path +0.289 ns; where
-  the views and the flat session part by 0.29 ns was not found.
+  the partition by its Liberty views, gives the same path +0.289 ns. Most of
+  the 0.29 ns lies in the views: `write_timing_model` writes each input's
+  setup and hold constraint as one value, taken at the ideal input transition
+  of the session that writes the view, while the top reaches `scan_in[12]`
+  at 0.48 ns of transition. In a trial on the partition of run
+  `channelizer_route_5` at the aged slow corner, writing the view again with
+  0.48 ns on that pin raised its setup constraint by 0.18 ns (rise) and 0.20
+  ns (fall), because the first delay cell answers the slow input in 0.853 ns
+  instead of 0.644 ns; the remaining 0.09 ns was not traced. The top's
+  sign-off is therefore optimistic for setup (and pessimistic for hold) at
+  partition inputs that the top drives slowly, and flat timing is the check
+  that covers them. Writing the views at the transitions that the top gives
+  waits for the next flow change, since the views are inputs of the top's
+  build.
+- `make flat-timing-test` missed its slow-input case on the layouts of run
+  `channelizer_route_5`: 1e6 ohms on the partition's `bin_valid` added
+  3.87 ns, and the path still met by 1.997 ns at the fast corner, so the
+  faulty design was not faulty and flat timing rightly passed it. The fault
+  is now 1e7 ohms.
 - Sign-off's DRC at the top does not look inside the signed-off partition or
   the kit's SRAMs, and runs the kit's main rules only (its extra rules are
   left out on a design of over 10,000 cells; the partition's own run had
@@ -208,7 +225,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's
 tests, checks that the committed vectors match their generator, derives the
 long-life views and tests their refusal of a loosened view, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, runs
-the four-state reset simulation and its fault demo, takes the partition
+the four-state reset simulation and its fault demo, tests the hand-over
+note's refusals, takes the partition
 through synthesis, floorplan and placement (scan chains stitched), holds the
 placed partition to its constraints (unconstrained endpoints, constraints that
 match nothing, macro legality, supply connections, each seen to fail on a
@@ -230,5 +248,17 @@ pins only inside unaltered kit SRAMs at the top). Each own check has a
 with its own thread count, `FLOW_CORES_channel_group` (default 8) and
 `FLOW_CORES_channelizer` (default 11), as run `channelizer_route_5` was
 built; the sign-off runs take four threads for the partition and thirteen
-for the top (`SIGNOFF_JOBS_channel_group`, `SIGNOFF_JOBS_channelizer`). Other targets: `make help`. `build/` holds every result and is never
+for the top (`SIGNOFF_JOBS_channel_group`, `SIGNOFF_JOBS_channelizer`);
+`SIGNOFF_FLAGS=--record` adds each run to `runs/signoff.csv`.
+
+`make handover`, after `make signoff`, collects the hand-over to chip
+integration into `build/handover`: both levels' GDS, abstract LEF, netlists
+and timing views for every corner (the top's written from the flat design,
+one corner a session, by `scripts/top_views.tcl`), the long-life set-up
+script, a SHA-256 manifest, and the one-page note of fresh and aged slack and
+grid current density that `scripts/handover_note.py` writes from the sign-off
+reports and the own checks (`make handover-note-test`, part of `make ci`,
+shows the note refused on a missing figure, an unparsed line, a missing row
+or ratio, and marked on a failed sign-off). `doc/integration.rst` describes
+the hand-over. Other targets: `make help`. `build/` holds every result and is never
 committed.
