@@ -212,16 +212,73 @@ kit-sram-offgrid-test:
 	if [ $$failures -ne 0 ]; then echo "kit-sram-offgrid-test: FAIL"; exit 1; fi; \
 	echo "kit-sram-offgrid-test: PASS"
 
+# Antennas across the partition's edge
+# Sign-off's antenna check reads the partition's abstract, which states no
+# antenna values. The kit's antenna deck, edited so that it takes no credit
+# for a diffusion that only a higher metal joins, runs on the top's whole GDS
+# (about an hour on one thread and 7 GB); scripts/antenna_strict.py judges its
+# report. The edited deck is a run-time copy under build/.
+ANTENNA_OUT = $(CHECKS_OUT)/antenna_strict
+ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DECK = $(ANTENNA_OUT)/strict.drc
+ANTENNA_GDS ?= $(CHECKS_RESULTS)/channelizer/eco/6_final.gds
+ANTENNA_TOLERANCE = 220
+antenna_run = klayout -b -r $(ANTENNA_DECK) -rd input=$(1) -rd topcell=$(2) -rd report=$(3) > $(4) 2>&1 && \
+	python3 $(ROOT)/scripts/antenna_strict.py --lyrdb $(3) --partition channel_group --tolerance $(ANTENNA_TOLERANCE)
+
+# The deck's three edits must each apply once, or the copy is refused.
+antenna-deck:
+	@mkdir -p $(ANTENNA_OUT)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_KIT_DECK))'|" $(ANTENNA_KIT_DECK) > $(ANTENNA_DECK).new
+	@edits=$$(diff $(ANTENNA_KIT_DECK) $(ANTENNA_DECK).new | grep -c '^>'); \
+	if [ "$$edits" -ne 4 ] || ! grep -q "put('has_diode', 0)" $(ANTENNA_DECK).new; then \
+	  echo "antenna-deck: the kit's deck did not take the edits ($$edits lines changed, 4 expected)"; exit 2; fi
+	@mv $(ANTENNA_DECK).new $(ANTENNA_DECK)
+
+antenna-strict: antenna-deck
+	@$(call antenna_run,$(ANTENNA_GDS),channelizer,$(ANTENNA_OUT)/channelizer.lyrdb,$(ANTENNA_OUT)/channelizer.log) \
+	  | tee $(ANTENNA_OUT)/channelizer.txt; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ]; then tail -3 $(ANTENNA_OUT)/channelizer.log; echo "antenna-strict: FAIL"; exit 1; fi; \
+	echo "antenna-strict: PASS"
+
+# Show that the check fails on a long wire that the top draws onto a
+# partition's gate, and on one inside the partition above the tolerance,
+# passes one inside within it, and refuses a missing report
+antenna-strict-test: antenna-deck
+	@mkdir -p $(ANTENNA_OUT)/cases
+	@$(PYTHON_EXE) $(ROOT)/tests/cases/antenna_strict/make_cases.py $(ANTENNA_OUT)/cases || exit 2
+	@failures=0; \
+	for case in good:0:PASS top:1:on.nets.that.the.top.draws tolerated:0:INFO inside:1:FAIL.Ant none:2:cannot.run; do \
+	  name=$${case%%:*}; rest=$${case#*:}; want=$${rest%%:*}; text=$$(echo $${rest#*:} | tr . ' '); \
+	  dir=$(ANTENNA_OUT)/cases; \
+	  if [ $$name = none ]; then \
+	    python3 $(ROOT)/scripts/antenna_strict.py --lyrdb $$dir/none.lyrdb --partition channel_group --tolerance $(ANTENNA_TOLERANCE) > $$dir/none.txt 2>&1; \
+	  else \
+	    rm -f $$dir/$$name.lyrdb; \
+	    $(call antenna_run,$$dir/$$name.gds,case_top,$$dir/$$name.lyrdb,$$dir/$$name.log) > $$dir/$$name.txt 2>&1; \
+	  fi; \
+	  got=$$?; \
+	  if [ $$got -eq $$want ] && grep -q "$$text" $$dir/$$name.txt; then \
+	    echo "  ok: $$name exit $$got, $$(grep -m1 "$$text" $$dir/$$name.txt)"; \
+	  else \
+	    echo "  wrong: $$name gave exit $$got, wanted $$want with '$$text'"; failures=1; \
+	  fi; \
+	done; \
+	if [ $$failures -ne 0 ]; then echo "antenna-strict-test: FAIL"; exit 1; fi; \
+	echo "antenna-strict-test: PASS"
+
 # Every check of the project's own
 own-checks:
 	@status=0; \
-	for target in flat-timing current-density check-floorplan-final kit-sram-offgrid; do \
+	for target in flat-timing current-density check-floorplan-final kit-sram-offgrid antenna-strict; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target failed"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "own-checks: FAIL"; exit 1; fi; \
 	echo "own-checks: PASS"
 
 HELP_TARGETS += flat-timing flat-timing-test current-density current-density-test check-floorplan-final \
-                kit-sram-offgrid kit-sram-offgrid-test own-checks
+                kit-sram-offgrid kit-sram-offgrid-test antenna-strict antenna-strict-test own-checks
 .PHONY: flat-timing flat-timing-test current-density current-density-test check-floorplan-final \
-        kit-sram-offgrid kit-sram-offgrid-test own-checks
+        kit-sram-offgrid kit-sram-offgrid-test antenna-deck antenna-strict antenna-strict-test own-checks

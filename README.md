@@ -242,8 +242,11 @@ commit 077281c held to three cores beside a sign-off run.
 top, and the project's own checks: `make scan-shift` (every chain on the
 final netlists), `make reset-x`, and `make own-checks` (flat timing across
 both levels at every mode and corner, skew and insertion per clock, grid
-current density, floorplan and chains on the final databases, and off-grid
-pins only inside unaltered kit SRAMs at the top). Each own check has a
+current density, floorplan and chains on the final databases, off-grid
+pins only inside unaltered kit SRAMs at the top, and antennas on the top's
+whole GDS with an edited copy of the kit's antenna deck that sees the nets
+across the partition's edge, which sign-off's antenna check cannot, since the
+partition's abstract states no antenna values). Each own check has a
 `-test` target that shows it failing on a bad input. Each level's flow runs
 with its own thread count, `FLOW_CORES_channel_group` (default 8) and
 `FLOW_CORES_channelizer` (default 11), as run `channelizer_route_5` was
