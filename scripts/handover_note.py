@@ -178,7 +178,7 @@ def note(args, corners):
         "",
         "The views in lib/ are written per corner, each in a session of its own, without port drivers, at an "
         "ideal input transition. Their input constraints are scalars: an input driven with a slow transition "
-        "needs more time than its view gives (see the README).",
+        "needs more setup time and less hold time than its view gives (the integration notes give the figures).",
     ]
     text = "\n".join(lines) + "\n"
     verdicts = [reports[level]["verdict"] for level in LEVELS] + [flat_verdict] + \
