@@ -54,6 +54,7 @@ needs into ``build/handover``, with a SHA-256 manifest:
   sign-off reads;
 - ``longlife/longlife.py``: the long-life set-up, which derives the aged
   and derated views from the kit's Liberty;
+- ``integration.rst``: these notes;
 - ``NOTE.md``: the one-page note of fresh and aged slack at every corner, at
   each level and flat, and of grid current density, static drop and power at
   both levels, written by ``scripts/handover_note.py`` from the sign-off

@@ -1,6 +1,6 @@
 # Hand-over to chip integration
 # Collects both levels' GDS, abstract LEF, netlists and timing views, the
-# long-life set-up script and the one-page note of fresh and aged slack and
+# long-life set-up script, the integration notes and the one-page note of fresh and aged slack and
 # grid current density into build/handover, with a SHA-256 manifest. It
 # reads the flow's final results and both sign-off runs under SIGNOFF_OUT,
 # and the project's own checks' flat timing table and current-density logs:
@@ -41,6 +41,7 @@ handover:
 	cp $(SIGNOFF_OUT)/channel_group/layout/final.v $(HANDOVER_OUT)/channel_group/channel_group.v
 	cp $(SIGNOFF_OUT)/channel_group/layout/final.pg.v $(HANDOVER_OUT)/channel_group/channel_group.pg.v
 	cp $(ROOT)/scripts/longlife.py $(HANDOVER_OUT)/longlife/longlife.py
+	cp $(ROOT)/doc/integration.rst $(HANDOVER_OUT)/integration.rst
 	@cd $(ROOT) && python3 scripts/handover_note.py $(call handover_note_inputs,$(SIGNOFF_OUT)/channel_group/report.json,$(SIGNOFF_OUT)/channelizer/report.json,$(CHECKS_OUT)/flat_timing.txt,$(DENSITY_OUT)/channel_group.log,$(DENSITY_OUT)/channelizer.log) \
 	  --commit $$(git describe --always --dirty --abbrev=7) --out $(HANDOVER_OUT)/NOTE.md
 	@cd $(HANDOVER_OUT) && find . -type f ! -name MANIFEST.sha256 ! -path './logs/*' | sort | xargs sha256sum > MANIFEST.sha256
