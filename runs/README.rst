@@ -178,3 +178,25 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - 0 (6.28% of capacity)
      - 0 (router); kit deck clean in the sign-off run
      - 5,472,707 (flow's count, partitions included)
+   * - :doc:`channelizer_route_6` (partition part)
+     - ``channel_group``
+     - 063068c
+     - RTL to GDS by ``make signoff`` from a clean checkout (commit d9151f9), whole sign-off run (SIGNOFF PASS); databases equal to run ``channelizer_route_5``
+     - 27,351
+     - 0.00 (worst +0.50)
+     - 0.00
+     - +0.14 (fresh fast, extracted)
+     - 0 (20.6% of capacity)
+     - 0 (router); kit deck clean in the sign-off run
+     - 679,302 (flow's count)
+   * - :doc:`channelizer_route_6`
+     - ``channelizer``
+     - 063068c
+     - RTL to GDS by ``make signoff`` from a clean checkout (commit d9151f9), whole sign-off run (SIGNOFF PASS); databases equal to run ``channelizer_route_5``
+     - 35,389 (with 4 partitions and 3 SRAMs)
+     - 0.00 (worst +0.45)
+     - 0.00
+     - +0.10 (fresh fast, extracted)
+     - 0 (6.28% of capacity)
+     - 0 (router); kit deck clean in the sign-off run
+     - 5,472,707 (flow's count, partitions included)

@@ -9,13 +9,13 @@ each, which weight each channel's 32 bins and return to the time domain with a
 32-point inverse FFT. The core clock is 117.5 MHz, control is AXI4-Lite, and
 each partition sends its channels on an AXI4-Stream without TREADY.
 
-![Routed top, run channelizer_route_5](runs/images/channelizer_route_5.png)
+![Routed top, run channelizer_route_6](runs/images/channelizer_route_6.png)
 
-The picture shows the signed-off top of run `channelizer_route_5` (4,091 x
+The picture shows the signed-off top of run `channelizer_route_6` (4,091 x
 2,922 um): the four partitions stacked along the east edge, the forward
 FFT's two delay SRAMs and the overlap buffer SRAM in the west half, the monitor
 keep-out, and the top's own logic between them. The partition of the same
-run is in `runs/images/channel_group_route_5.png`: the two transpose banks
+run is in `runs/images/channel_group_route_6.png`: the two transpose banks
 along the north edge, the weight memory in the south-west corner and the
 inverse FFT and weighting logic between them.
 
@@ -23,43 +23,40 @@ inverse FFT and weighting logic between them.
 
 Both levels pass sign-off: `signoff run` ends SIGNOFF PASS on the partition
 `channel_group` and on the top `channelizer`, each in a whole run with
-`--record`, and the project's own checks pass at both levels. Both levels are
-built by `make` from the scan netlist to GDS at RTL commit 063068c, the RTL
-freeze (see below). The figures below come from the layouts of run
-`channelizer_route_5`, both levels built by `make` at flow commit d46b527
-(the partition from global routing with eight threads, the top from
-placement with eleven, `FLOW_CORES=11`), unless a row names another run. A
-whole `make signoff` from a clean checkout has not been run (see open
-items).
+`--record`, and the project's own checks pass at both levels. The figures
+below come from run `channelizer_route_6`: a whole `make signoff` from a
+clean clone of commit d9151f9 with an empty `build/`, which built both levels
+from the RTL (commit 063068c, the RTL freeze, see below) to GDS, ran each
+level's whole sign-off and the project's own checks, in 4 hours 20 minutes
+on 15 cores. Its final databases are byte for byte those of run
+`channelizer_route_5`, which was built stage by stage from the same flow
+inputs (flow commit d46b527), so rows naming that run describe the same
+layouts. Later commits add checks and the hand-over and change no flow
+input: `make antenna-strict` (commit ce84374) and `make handover` (commit
+4052132) ran on this run's layouts.
 
-**Partition.** Run `channelizer_route_5` (flow commit d46b527, partition
-built again from global routing): its whole `signoff run` (with `--record`)
-ends **SIGNOFF PASS** with 28 checks passing (setup +0.557 ns, hold +0.140
-ns, LVS and the kit's DRC deck with its extra rules clean, IR 0.10%, every
-pin within its slew limit, worst 0.586 ns against 0.595 ns). The Metal5
-conflict of the pass before, a net that the ECO had routed again 0.12 um from
-a 0.40 um trunk, was moved by the new clearance step after the ECO, and its
-pending rows were removed. All of the partition's Metal4 and Metal5 trunk
-wire is drawn at 0.40 um.
+**Partition.** Its whole `signoff run` in run `channelizer_route_6` ends
+**SIGNOFF PASS** with 28 checks passing (setup +0.557 ns, hold +0.140 ns, LVS
+and the kit's DRC deck with its extra rules clean, IR 0.10%, every pin
+within its slew limit, worst 0.586 ns against 0.595 ns). All of the
+partition's Metal4 and Metal5 trunk wire is drawn at 0.40 um, and no other
+net lies closer to it than the spacing table allows (the clearance step
+after the ECO, see run `channelizer_route_5`).
 
-**Top.** Run `channelizer_route_5` built the top again from placement on
-this partition (flow commit d46b527). The ECO's slew repair no longer takes
-delay cells as fanout buffers, and the clearance step after the ECO found no
-net too close to a trunk. Flow figures: setup +0.45 ns, hold +0.10 ns on the
-flow's extraction, no overflow, no router or antenna violation, all 63,876 um
-of Metal4 and Metal5 trunk wire (376 nets) at 0.40 um. Its whole sign-off run
-(with `--record`, 13 threads, started after the partition's had ended) ends
-**SIGNOFF PASS** with 30 checks passing: slack 70 of 70 (setup +0.289 ns at
-the aged slow corner, on `scan_in[36]` into `u_group0/scan_in[12]`; hold
-+0.092 ns at the fresh fast corner), LVS (1,758,058 instances, 51,524 nets,
-481 ports), DRC (main rules; the kit's extra rules are not run on a design of
-over 10,000 cells), routing, electrical, clocks, ir (0.13%), power (161.6 mW),
-levels and goals. With the partition's report at PASS, the command takes the
-partition as a black box at the top, as it does the kit's SRAMs; the 9,216
-off-grid `metal1_pin` shapes of the kit SRAMs that it found inside the
-partitions in run `channelizer_route_4`, when that report said FAIL, are not
-checked at either level now, and their `tool:` row is closed.
-`make kit-sram-offgrid` checks the top's whole GDS for them instead.
+**Top.** Flow figures: setup +0.45 ns, hold +0.10 ns on the flow's
+extraction, no overflow, no router or antenna violation, all 63,876 um of
+Metal4 and Metal5 trunk wire (376 nets) at 0.40 um. Its whole sign-off run
+(13 threads, after the partition's had ended) ends **SIGNOFF PASS** with 30
+checks passing: slack 70 of 70 (setup +0.289 ns at the aged slow corner, on
+`scan_in[36]` into `u_group0/scan_in[12]`; hold +0.092 ns at the fresh fast
+corner), LVS (1,758,058 instances, 51,524 nets, 481 ports), DRC (main rules;
+the kit's extra rules are not run on a design of over 10,000 cells),
+routing, electrical, clocks, ir (0.13%), power (161.6 mW), levels and goals.
+With the partition's report at PASS, the command takes the partition as a
+black box at the top, as it does the kit's SRAMs. `make kit-sram-offgrid`
+checks the kit SRAMs' off-grid pins in the top's whole GDS, and
+`make antenna-strict` the antennas of the nets across the partition's edge,
+which sign-off's antenna check cannot see.
 
 Flat timing across both levels passes at every mode and corner. The
 `cfg_ack` read path that missed by 0.030 ns in run `channelizer_route_4`
@@ -67,33 +64,37 @@ now meets by 1.06 ns. The thinnest margin is +0.003 ns at the aged slow
 corner in mode `func`, at the scan data input of the first flop of a
 partition chain (`u_group0/u_transpose_bank/issue_channel[0]`), fed from the
 top's `scan_in[36]` port: the path that sign-off, through the partition's
-views, meets by +0.289 ns.
+views, meets by +0.289 ns. About 0.2 ns of that difference lies in the
+views, whose input constraints are taken at an ideal input transition (see
+the weaknesses below).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run` of `channel_group`, run `channelizer_route_5` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run` of `channel_group`, run `channelizer_route_6` |
 | Partition setup, every corner | 8.51 ns, slack >= 0 | met at all five corners in both modes, worst +0.557 ns (aged slow) | same run |
 | Partition hold, every corner | slack >= 0, fresh and aged | met, worst +0.140 ns (fresh fast) | same run |
 | Partition DRC, LVS, antennas, routing | clean | clean: LVS, the kit's DRC deck with its extra rules (the kit SRAMs black boxes), no antenna, open, short or routing marker | same run |
 | Partition static IR drop | 1% of the supply | 0.10% (1.21 mV on VSS) on the workload's 19.8 mW | same run |
 | Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | met, worst 0.586 ns against 0.595 ns (SRAM data pin, aged slow) | same run |
-| Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `make current-density` on the `ir` files of run `channelizer_route_5` |
-| Top grid current density | 70% of the LEF's DC limits | worst 24.3% of the 70% table (a Metal1 rail), PASS; every solver segment matched, SRAM stack pads and strap-crossing vias included | `make current-density` on the `ir` files of run `channelizer_route_5` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `signoff run` of `channelizer`, run `channelizer_route_5` |
+| Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `make current-density` on the `ir` files of run `channelizer_route_6` |
+| Top grid current density | 70% of the LEF's DC limits | worst 24.3% of the 70% table (a Metal1 rail), PASS; every solver segment matched, SRAM stack pads and strap-crossing vias included | `make current-density` on the `ir` files of run `channelizer_route_6` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `signoff run` of `channelizer`, run `channelizer_route_6` |
 | Top setup and hold, every mode and corner | slack >= 0 | +0.289 ns setup (aged slow, `scan_in[36]` to `u_group0/scan_in[12]`), +0.092 ns hold (fresh fast) | same run |
 | Top transition and parasitics | Liberty and 1.2 ns limits, every net extracted | met; every net extracted | same run |
 | Top static IR drop and power | 2% of the supply | 0.13% (1.55 mV on VDD), 161.6 mW on the workload | same run |
 | Top DRC and LVS | clean | clean: the kit's DRC main rules (extra rules not run at this size), LVS with the signed-off partition and the kit SRAMs as black boxes | same run |
-| Kit SRAMs' off-grid pins in the top's whole GDS | only the kit's own, unaltered | 11,264 off-grid `metal1_pin` markers, all inside the 15 kit SRAM instances, each SRAM cell equal to the kit's layout on every layer: PASS | `make kit-sram-offgrid` on the flow's final GDS of run `channelizer_route_5` |
-| Top routing | clean | clean (no marker, no open or short) | same run |
-| Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | PASS in all 10 sessions: worst setup +0.003 ns (core_clk, aged slow, scan data input of `u_group0/u_transpose_bank/issue_channel[0]`), axi_clk +1.06 ns, hold +0.098 ns (fresh fast), skew at most 0.51 ns (core_clk), insertion at most 3.87 ns (axi_clk) | `make flat-timing` on both sign-off runs of run `channelizer_route_5` |
-| Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 63,876 um at the top (376 nets); no other net closer than the spacing table allows | flow final reports and clearance step, run `channelizer_route_5` |
-| SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | `signoff run` of `channelizer`, run `channelizer_route_5` |
-| Top routing, flow | no overflow | 6.28% of capacity, no overflow, 0 router and antenna violations | flow reports, run `channelizer_route_5` |
-| Flow's own IR analysis, top, default activity | 2% of the supply (the top's share of 3% per rail) | 39.7 mV on VDD and 33.3 mV on VSS, 3.3% and 2.8%, over the top's share in this estimate (Metal1 rails halfway between via stacks 75.6 um apart, under the densest logic; see open items); sign-off's solve with the workload's activity gives 0.13% | flow final report, run `channelizer_route_5` |
-| Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_5` |
-| Floorplan, corridor and keep-out | as planned | every item passes at both levels (keep-out centre 1,431.86, 1,753.16 um; partition utilization 63.2% after routing) | `make check-floorplan-final` on the final databases of run `channelizer_route_5` |
-| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | the two whole sign-off runs of run `channelizer_route_5` |
+| Kit SRAMs' off-grid pins in the top's whole GDS | only the kit's own, unaltered | 11,264 off-grid `metal1_pin` markers, all inside the 15 kit SRAM instances, each SRAM cell equal to the kit's layout on every layer: PASS | `make kit-sram-offgrid` on the flow's final GDS of run `channelizer_route_6` |
+| Top routing | clean | clean (no marker, no open or short) | `signoff run` of `channelizer`, run `channelizer_route_6` |
+| Antennas across the partition's edge, top's whole GDS | the kit's antenna rules (ratio 200), nets across the partition's edge included | no marker on a net that the top draws; one gate inside the partition's weight SRAM at 208.4 (10 markers), let stand up to 220 (see the weaknesses): PASS | `make antenna-strict` (commit ce84374) on the flow's final GDS of run `channelizer_route_6` |
+| Hand-over | GDS, LEF, netlists, timing views of every corner, long-life script, one-page note | 21 files with a SHA-256 manifest; the top's five views from the flat design, each with all 479 signal ports, read back as Liberty; LEF with 481 pins for 481 ports; the note (`runs/channelizer_route_6_note.md`) | `make handover` (commit 4052132) on run `channelizer_route_6` |
+| Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | PASS in all 10 sessions: worst setup +0.003 ns (core_clk, aged slow, scan data input of `u_group0/u_transpose_bank/issue_channel[0]`), axi_clk +1.06 ns, hold +0.098 ns (fresh fast), skew at most 0.51 ns (core_clk), insertion at most 3.87 ns (axi_clk) | `make flat-timing` on both sign-off runs of run `channelizer_route_6` |
+| Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 63,876 um at the top (376 nets); no other net closer than the spacing table allows | flow final reports and clearance step, run `channelizer_route_6` |
+| SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | `signoff run` of `channelizer`, run `channelizer_route_6` |
+| Top routing, flow | no overflow | 6.28% of capacity, no overflow, 0 router and antenna violations | flow reports, run `channelizer_route_6` |
+| Flow's own IR analysis, top, default activity | 2% of the supply (the top's share of 3% per rail) | 39.7 mV on VDD and 33.3 mV on VSS, 3.3% and 2.8%, over the top's share in this estimate (Metal1 rails halfway between via stacks 75.6 um apart, under the densest logic; see open items); sign-off's solve with the workload's activity gives 0.13% | flow final report, run `channelizer_route_6` |
+| Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_6` |
+| Floorplan, corridor and keep-out | as planned | every item passes at both levels (keep-out centre 1,431.86, 1,753.16 um; partition utilization 63.2% after routing) | `make check-floorplan-final` on the final databases of run `channelizer_route_6` |
+| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | the two whole sign-off runs of run `channelizer_route_6` |
 | FFT block acceptance | at most 256 core cycles | 256 | bench `workload` in both sign-off runs |
 | Samples lost while out of reset | 0 | 0 | same |
 | Coverage | 90% of lines and branches | partition 98.1% lines and 96.8% branches, top 98.8% and 98.1% | `signoff --only coverage`, commit ab9164b |
@@ -107,10 +108,6 @@ Open items, with their figures and causes, are listed in `signoff/pending`
 (the planned cell count and partition height, and the locked size limits
 that misstate the requirements). Weaknesses and checks left out:
 
-- A whole `make signoff` from a clean checkout has not been run. The figures
-  above come from the stage-by-stage `make` build of the same commits, the
-  top with `FLOW_CORES=11`, and the detailed router's result depends on its
-  thread count.
 - Flat timing meets the thinnest path by only 0.003 ns (aged slow, mode
   `func`): the top's `scan_in[36]` port into the partition's `scan_in[12]`
   and on to the scan data input of its chain's first flop. Its report shows
@@ -141,8 +138,15 @@ that misstate the requirements). Weaknesses and checks left out:
   the kit's SRAMs, and runs the kit's main rules only (its extra rules are
   left out on a design of over 10,000 cells; the partition's own run had
   them). Neither level's run checked metal density. `make kit-sram-offgrid`
-  holds the SRAMs in the top's whole GDS to the kit's layout; no own check
-  runs the deck over the whole flat top.
+  holds the SRAMs in the top's whole GDS to the kit's layout, and
+  `make antenna-strict` runs the kit's antenna rules (edited) over it; no
+  own check runs the other rules of the deck over the whole flat top.
+- `make antenna-strict` lets a ratio up to 220 stand inside the partition,
+  against the deck's 200, as the sign-off command's notes on closing allow for
+  this edited deck; its one such gate (208.4, inside the weight memory's kit
+  SRAM, on the net of the SRAM's `A_MEN` pin by its position) passes the kit's
+  own deck and the partition's sign-off. Nets that the top draws get no such
+  allowance.
 - Two figures sit at or near their limits: the flow's own IR estimate of the
   top exceeds the top's 2% share (below; sign-off's solve gives 0.13%), and
   the partition's worst slew in sign-off is 0.586 ns against 0.595 ns.
@@ -181,11 +185,11 @@ that misstate the requirements). Weaknesses and checks left out:
   withdrawn-request pulse that only an AXI reset can cause.
 - The four-state simulation cannot show an unknown on the stream outputs,
   because Icarus takes an unknown `if` condition as false.
-- After a fix to `scan_stitch.tcl` (commit a635dcb), the
-  partition's placement stamp in `build/` was renewed by hand instead of
-  placing it again: the new chain-end rule gives the same order for every
-  chain that the old rule could stitch, so the built partition is what the
-  committed scripts make. A clean `make` places it again.
+- After a fix to `scan_stitch.tcl` (commit a635dcb), the partition's
+  placement stamp in the stage-by-stage `build/` was renewed by hand instead
+  of placing it again. The clean run `channelizer_route_6` placed it again
+  with the committed scripts and gave the same final databases, byte for
+  byte.
 - The partition's trunk width given in run `channel_group_route_2` (96% at
   0.40 um) did not measure the drawn width; measured by shape, the routed
   partitions before run `channelizer_route_4` had all of their Metal4 and
