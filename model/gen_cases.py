@@ -224,17 +224,24 @@ digits (tlast in bit 36, tid in bits 35:32). ``counts.hex`` holds the number of
 samples, of blocks and of transfers per stream, and the final overflow flags
 (bit 0 the forward FFT, bit 1 + p partition p), one value a line.
 
-Five folders hold faulty inputs for the project's own checks instead, written
-by hand. ``ci_checks/`` has the constraint files that the CI placement gate
-must refuse, and ``check_floorplan/`` the database edits that the floorplan
-check must refuse. ``flat_timing/`` and ``current_density/`` hold the scripts
-that make a slow copy of the partition's parasitics and scaled copies of the
-grid currents, and a grid-current file in an unknown format, for
-``make flat-timing-test`` and ``make current-density-test``. Each ``.json`` file in ``scan/`` names a netlist change
-that ``make scan-shift-test`` applies to a copy of a level's netlist and the
-error that ``scripts/scan_shift.py`` must then print, and
+Eight folders hold inputs for the project's own checks instead, written by
+hand or by the scripts named below. ``ci_checks/`` has the constraint files
+that the CI placement gate must refuse, and ``check_floorplan/`` the database
+edits that the floorplan check must refuse. ``flat_timing/`` and
+``current_density/`` hold the scripts that make a slow copy of the
+partition's parasitics and scaled copies of the grid currents, and a
+grid-current file in an unknown format, for ``make flat-timing-test`` and
+``make current-density-test``. Each ``.json`` file in ``scan/`` names a
+netlist change that ``make scan-shift-test`` applies to a copy of a level's
+netlist and the error that ``scripts/scan_shift.py`` must then print, and
 ``reset_x_axi_bvalid.patch`` removes one reset from a copy of the RTL for
-``make reset-x-test``.
+``make reset-x-test``. ``kit_sram_offgrid/make_cases.py`` writes the layouts
+for ``make kit-sram-offgrid-test``, ``handover_note/make_cases.py`` a small
+good set of sign-off reports, flat timing table and current-density logs and
+a copy of it for each fault, for ``make handover-note-test``, and
+``antenna_strict/make_cases.py`` small layouts of one unprotected gate in a
+cell named as the partition, with a Metal1 wire drawn at the top or inside
+it, for ``make antenna-strict-test``.
 """
 
 
