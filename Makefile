@@ -4,8 +4,8 @@
 SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
-PDK_ROOT ?= /opt/pdk
-FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 # A Python with the klayout module, for the layout checks
 PYTHON_EXE ?= python3
 NUM_THREADS ?= 4
