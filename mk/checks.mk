@@ -226,7 +226,7 @@ ANTENNA_TOLERANCE = 220
 antenna_run = klayout -b -r $(ANTENNA_DECK) -rd input=$(1) -rd topcell=$(2) -rd report=$(3) > $(4) 2>&1 && \
 	python3 $(ROOT)/scripts/antenna_strict.py --lyrdb $(3) --partition channel_group --tolerance $(ANTENNA_TOLERANCE)
 
-# The deck's three edits must each apply once, or the copy is refused.
+# Each of the four edited lines must change, or the copy is refused.
 antenna-deck:
 	@mkdir -p $(ANTENNA_OUT)
 	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \

@@ -1,7 +1,8 @@
 # Hand-over to chip integration
 # Collects both levels' GDS, abstract LEF, netlists and timing views, the
-# long-life set-up script, the integration notes and the one-page note of fresh and aged slack and
-# grid current density into build/handover, with a SHA-256 manifest. It
+# long-life set-up script, the integration notes and the one-page note of
+# fresh and aged slack and grid current density into build/handover, with a
+# SHA-256 manifest. It
 # reads the flow's final results and both sign-off runs under SIGNOFF_OUT,
 # and the project's own checks' flat timing table and current-density logs:
 # run it after make signoff.

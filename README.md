@@ -237,9 +237,10 @@ match nothing, macro legality, supply connections, each seen to fail on a
 faulty constraint file), holds it to the floorplan and scan targets with
 `scripts/check_floorplan.tcl` (seen to fail on a turned bank), and runs
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. A whole CI run took 26 minutes on a clean clone at commit f9b96c3
-(`.ci/run` with an empty HOME, held to eight cores), and 33 minutes at
-commit 077281c held to three cores beside a sign-off run.
+netlist. A whole CI run took 23 minutes on a clean clone at commit
+294538a (`.ci/run` with an empty HOME and no other environment but
+`PATH`, held to eight cores), 26 minutes at commit f9b96c3, and 33 minutes
+at commit 077281c held to three cores beside a sign-off run.
 
 `make signoff` builds both levels to GDS through their ECO, runs the whole
 `signoff run` of the partition beside the top's build and then that of the
@@ -250,7 +251,9 @@ current density, floorplan and chains on the final databases, off-grid
 pins only inside unaltered kit SRAMs at the top, and antennas on the top's
 whole GDS with an edited copy of the kit's antenna deck that sees the nets
 across the partition's edge, which sign-off's antenna check cannot, since the
-partition's abstract states no antenna values). Each own check has a
+partition's abstract states no antenna values; about 70 minutes on one
+thread, added to `make own-checks` after run `channelizer_route_6`, which ran
+it separately, beside the top's sign-off). Each own check has a
 `-test` target that shows it failing on a bad input. Each level's flow runs
 with its own thread count, `FLOW_CORES_channel_group` (default 8) and
 `FLOW_CORES_channelizer` (default 11), as run `channelizer_route_5` was
