@@ -70,3 +70,8 @@ a 0.5 ns transition on every data input added 0.10 to 0.21 ns to each input's
 setup constraint and took as much from its hold constraint. Drive the block's
 inputs with sharp transitions, or keep that much margin on them in the chip's
 timing.
+
+No view of mode ``shift`` is handed over: the block's own sign-off times scan
+shift at 25 MHz at every corner, and the ``func`` views carry the
+``scan_in`` and ``scan_out`` arcs with ``scan_en`` and ``scan_mode`` held
+low.
