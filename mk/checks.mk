@@ -1,6 +1,8 @@
 # Project's own sign-off checks
 
 CHECKS_OUT = $(BUILD)/checks
+# One case of a fault test: spec, log, command and an optional condition
+EXPECT_CASE = $(ROOT)/tests/expect_case.sh
 CHECKS_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2
 CHECKS_MODES = func shift
 CHECKS_CORNERS := $(shell python3 -c 'import sys, tomllib; print(" ".join(corner["name"] for corner in tomllib.load(open(sys.argv[1], "rb"))["corner"]))' $(ROOT)/signoff/channel_group.limits.toml)
@@ -200,14 +202,9 @@ kit-sram-offgrid-test:
 	@$(PYTHON_EXE) $(ROOT)/tests/cases/kit_sram_offgrid/make_cases.py $(KIT_OFFGRID_OUT)/cases $(KIT_SRAM_GDS) || exit 2; \
 	failures=0; \
 	for case in good:0:PASS outside:1:FAIL.off-grid.outside altered:1:differs.from.the.kit none:2:FAIL.cannot.run; do \
-	  name=$${case%%:*}; rest=$${case#*:}; want=$${rest%%:*}; text=$$(echo $${rest#*:} | tr . ' '); \
-	  $(call kit_offgrid_run,$(KIT_OFFGRID_OUT)/cases/$$name.gds,case_top) > $(KIT_OFFGRID_OUT)/cases/$$name.log 2>&1; \
-	  got=$$?; \
-	  if [ $$got -eq $$want ] && grep -q "$$text" $(KIT_OFFGRID_OUT)/cases/$$name.log; then \
-	    echo "  ok: $$name exit $$got, $$(grep -m1 "$$text" $(KIT_OFFGRID_OUT)/cases/$$name.log)"; \
-	  else \
-	    echo "  wrong: $$name gave exit $$got, wanted $$want with '$$text'"; failures=1; \
-	  fi; \
+	  name=$${case%%:*}; \
+	  $(EXPECT_CASE) $$case $(KIT_OFFGRID_OUT)/cases/$$name.log \
+	    "$(call kit_offgrid_run,$(KIT_OFFGRID_OUT)/cases/$$name.gds,case_top)" || failures=1; \
 	done; \
 	if [ $$failures -ne 0 ]; then echo "kit-sram-offgrid-test: FAIL"; exit 1; fi; \
 	echo "kit-sram-offgrid-test: PASS"
@@ -251,20 +248,13 @@ antenna-strict-test: antenna-deck
 	@$(PYTHON_EXE) $(ROOT)/tests/cases/antenna_strict/make_cases.py $(ANTENNA_OUT)/cases || exit 2
 	@failures=0; \
 	for case in good:0:PASS top:1:on.nets.that.the.top.draws tolerated:0:INFO inside:1:FAIL.Ant none:2:cannot.run; do \
-	  name=$${case%%:*}; rest=$${case#*:}; want=$${rest%%:*}; text=$$(echo $${rest#*:} | tr . ' '); \
-	  dir=$(ANTENNA_OUT)/cases; \
+	  name=$${case%%:*}; dir=$(ANTENNA_OUT)/cases; rm -f $$dir/$$name.lyrdb; \
 	  if [ $$name = none ]; then \
-	    python3 $(ROOT)/scripts/antenna_strict.py --lyrdb $$dir/none.lyrdb --partition channel_group --tolerance $(ANTENNA_TOLERANCE) > $$dir/none.txt 2>&1; \
+	    command="python3 $(ROOT)/scripts/antenna_strict.py --lyrdb $$dir/none.lyrdb --partition channel_group --tolerance $(ANTENNA_TOLERANCE)"; \
 	  else \
-	    rm -f $$dir/$$name.lyrdb; \
-	    $(call antenna_run,$$dir/$$name.gds,case_top,$$dir/$$name.lyrdb,$$dir/$$name.log) > $$dir/$$name.txt 2>&1; \
+	    command="$(call antenna_run,$$dir/$$name.gds,case_top,$$dir/$$name.lyrdb,$$dir/$$name.log)"; \
 	  fi; \
-	  got=$$?; \
-	  if [ $$got -eq $$want ] && grep -q "$$text" $$dir/$$name.txt; then \
-	    echo "  ok: $$name exit $$got, $$(grep -m1 "$$text" $$dir/$$name.txt)"; \
-	  else \
-	    echo "  wrong: $$name gave exit $$got, wanted $$want with '$$text'"; failures=1; \
-	  fi; \
+	  $(EXPECT_CASE) $$case $$dir/$$name.txt "$$command" || failures=1; \
 	done; \
 	if [ $$failures -ne 0 ]; then echo "antenna-strict-test: FAIL"; exit 1; fi; \
 	echo "antenna-strict-test: PASS"

@@ -49,7 +49,7 @@ handover:
 	@echo "handover: $$(wc -l < $(HANDOVER_OUT)/MANIFEST.sha256) files in $(HANDOVER_OUT)"
 
 handover_note_inputs = --report-partition $(1) --report-top $(2) --flat $(3) --density-partition $(4) --density-top $(5) \
-	--corners "$(CHECKS_CORNERS)"
+	--corners '$(CHECKS_CORNERS)'
 
 # Show that the note is refused on a missing figure, an unparsed line, a
 # missing row and a missing ratio, and marked on a failed sign-off
@@ -62,16 +62,11 @@ handover-note-test:
 	for case in good:0:wrote missing_figure:2:hold_slack_func_fast_1p32V_m40C_aged_ns.is.missing \
 	            unparsed_flat:2:line.does.not.parse missing_row:2:no.row.for.shift.fast_1p32V_m40C_aged \
 	            no_ratio:2:no.layer.line,.worst.grid.ratio failed_signoff:1:a.verdict.is.not.PASS; do \
-	  name=$${case%%:*}; rest=$${case#*:}; want=$${rest%%:*}; text=$$(echo $${rest#*:} | tr . ' '); \
-	  dir=$(HANDOVER_TEST_OUT)/$$name; rm -f $$dir/NOTE.md; \
-	  python3 $(ROOT)/scripts/handover_note.py $(call handover_note_inputs,$$dir/channel_group.json,$$dir/channelizer.json,$$dir/flat_timing.txt,$$dir/channel_group.density.log,$$dir/channelizer.density.log) \
-	    --commit test --out $$dir/NOTE.md > $$dir/run.log 2>&1; \
-	  got=$$?; \
-	  if [ $$got -eq $$want ] && grep -q "$$text" $$dir/run.log && if [ $$want -eq 2 ]; then [ ! -e $$dir/NOTE.md ]; else grep -q '^| slow_1p08V_125C_aged | +0.700 ' $$dir/NOTE.md; fi; then \
-	    echo "  ok: $$name exit $$got, $$(grep -m1 "$$text" $$dir/run.log)"; \
-	  else \
-	    echo "  wrong: $$name gave exit $$got, wanted $$want with '$$text'"; failures=1; \
-	  fi; \
+	  name=$${case%%:*}; want=$$(echo $$case | cut -d: -f2); dir=$(HANDOVER_TEST_OUT)/$$name; rm -f $$dir/NOTE.md; \
+	  if [ $$want -eq 2 ]; then note="[ ! -e $$dir/NOTE.md ]"; else note="grep -q '^| slow_1p08V_125C_aged | +0.700 ' $$dir/NOTE.md"; fi; \
+	  $(EXPECT_CASE) $$case $$dir/run.log \
+	    "python3 $(ROOT)/scripts/handover_note.py $(call handover_note_inputs,$$dir/channel_group.json,$$dir/channelizer.json,$$dir/flat_timing.txt,$$dir/channel_group.density.log,$$dir/channelizer.density.log) --commit test --out $$dir/NOTE.md" \
+	    "$$note" || failures=1; \
 	done; \
 	if [ $$failures -ne 0 ]; then echo "handover-note-test: FAIL"; exit 1; fi; \
 	echo "handover-note-test: PASS"
