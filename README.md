@@ -237,9 +237,9 @@ match nothing, macro legality, supply connections, each seen to fail on a
 faulty constraint file), holds it to the floorplan and scan targets with
 `scripts/check_floorplan.tcl` (seen to fail on a turned bank), and runs
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. A whole CI run took 23 minutes on a clean clone at commit
-294538a (`.ci/run` with an empty HOME and no other environment but
-`PATH`, held to eight cores), 26 minutes at commit f9b96c3, and 33 minutes
+netlist. A whole CI run took 23 minutes on clean clones at commits
+294538a and eee1f9b (`.ci/run` with an empty HOME and no other environment
+but `PATH`, held to eight cores), 26 minutes at commit f9b96c3, and 33 minutes
 at commit 077281c held to three cores beside a sign-off run.
 
 `make signoff` builds both levels to GDS through their ECO, runs the whole
