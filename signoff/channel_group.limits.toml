@@ -49,3 +49,8 @@ rc = "min"
 name = "fast_1p32V_m40C_aged"
 role = "fast"
 rc = "min"
+
+# Outline at RTL freeze: the strip at 54% utilization, 1,600.00 x 684.18 um
+[[goal]]
+figure = "die_area_um2"
+max = 1094700

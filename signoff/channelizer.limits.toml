@@ -109,3 +109,8 @@ max = 256
 [[goal]]
 figure = "bench_lost_samples"
 max = 0
+
+# Outline at RTL freeze: four 54% partitions stacked with 35 um channels, 1.4:1, 4,091.04 x 2,921.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 11953800

@@ -23,6 +23,24 @@ if {[file exists $::env(RESULTS_DIR)/${stage}.spef]} {
   estimate_parasitics -placement
 }
 
+# Set each input's transition from the top
+# write_timing_model takes every setup and hold constraint at the input
+# transition of this session. Each setup constraint is written at the
+# largest transition that the routed top gives at that pin over the four
+# instances, and each hold constraint at the smallest.
+source $::env(PROJECT)/flow/constraints/channel_group_transitions.tcl
+set transitions [dict get $input_transitions $corner]
+foreach port [get_ports -filter "direction == input" *] {
+  set name [get_full_name $port]
+  if {![dict exists $transitions $name]} {
+    error "write_views: no transition for input $name at $corner"
+  }
+  lassign [dict get $transitions $name] largest smallest
+  set_input_transition -max $largest $port
+  set_input_transition -min $smallest $port
+}
+puts "write_views: [dict size $transitions] input transitions for $corner"
+
 # Write the views
 # The source latency is zeroed because write_timing_model adds it to every arc.
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,126 @@
+# Partition-input paths, flat and through the views
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $root scripts check_result.tcl]
+set load_name view_gap
+set load_refused "no paths written"
+
+proc refuse {message} {
+  puts "FAIL cannot run: $message"
+  puts "view_gap: no paths written"
+  exit 2
+}
+
+foreach name {GAP_SIDE GAP_PATHS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    refuse "setting $name is not given"
+  }
+}
+set side $::env(GAP_SIDE)
+set path_count 10
+
+# Load the flat design or the top with the partition's views
+if {$side eq "flat"} {
+  source [file join $root scripts flat_load.tcl]
+} elseif {$side eq "views"} {
+  foreach name {FLAT_CORNER FLAT_LIBERTY_DIR FLAT_TOP_NETLIST FLAT_TOP_SPEF VIEW_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq "" || ($name ne "FLAT_CORNER" && ![file exists $::env($name)])} {
+      refuse "setting $name is not given or names nothing"
+    }
+  }
+  set corner $::env(FLAT_CORNER)
+  set libraries [concat [glob -nocomplain [file join $::env(FLAT_LIBERTY_DIR) *_${corner}.lib]] \
+                        [glob -nocomplain [file join $::env(VIEW_DIR) channel_group_${corner}.lib]]]
+  if {[lsearch -glob $libraries *channel_group_${corner}.lib] < 0} {
+    refuse "no partition view for $corner in $::env(VIEW_DIR)"
+  }
+  foreach library $libraries {
+    read_liberty $library
+  }
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design channelizer
+  read_spef $::env(FLAT_TOP_SPEF)
+  set ::clock_tree_built 1
+  read_sdc [file join $root flow constraints channelizer.sdc]
+  read_spef $::env(FLAT_TOP_SPEF)
+  set_propagated_clock [all_clocks]
+  set groups [lsort [lmap cell [get_cells -filter "ref_name == channel_group" *] {get_full_name $cell}]]
+  if {[llength $groups] != 4} {
+    refuse "[llength $groups] partitions in the top"
+  }
+} else {
+  refuse "GAP_SIDE $side is not flat or views"
+}
+suppress_msg 1010
+
+set inputs {}
+foreach group $groups {
+  foreach pin [get_pins $group/*] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    }
+  }
+}
+
+# Name the partition input that a flat path crosses
+proc crossing {path_end} {
+  foreach point [get_property $path_end points] {
+    set name [get_full_name [get_property $point pin]]
+    if {[regexp {^(u_group\d)/} $name -> group]} {
+      set net [get_full_name [get_nets -of_objects [get_property $point pin]]]
+      return $net
+    }
+  }
+  return ""
+}
+
+# Find the worst paths through the partitions' inputs
+if {$side eq "flat"} {
+  set out [open $::env(GAP_PATHS) w]
+  foreach delay {max min} {
+    set ends [find_timing_paths -through $inputs -path_delay $delay -group_path_count 1000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+    set seen {}
+    foreach path_end $ends {
+      set pin [crossing $path_end]
+      if {$pin eq "" || [dict exists $seen $pin]} {
+        continue
+      }
+      dict set seen $pin 1
+      set start [get_full_name [get_property $path_end startpoint]]
+      puts $out [format "%s %s %.4f %s %s" $delay $pin [get_property $path_end slack] $start \
+                   [get_full_name [get_property $path_end endpoint]]]
+      if {[dict size $seen] == $path_count} {
+        break
+      }
+    }
+    result [expr {[dict size $seen] == $path_count}] paths_$delay "[dict size $seen] partition inputs"
+  }
+  close $out
+} else {
+  set in [open $::env(GAP_PATHS)]
+  set rows [split [string trim [read $in]] \n]
+  close $in
+  set out [open $::env(GAP_PATHS).views w]
+  foreach row $rows {
+    lassign $row delay pin flat_slack start
+    if {[regexp {^u_group\d/} $start]} {
+      set from {}
+    } else {
+      set from [list -from [get_pins -quiet $start] ]
+      if {[llength [lindex $from 1]] == 0} {
+        set from [list -from [get_ports $start]]
+      }
+    }
+    set path_end [find_timing_paths {*}$from -through [get_pins $pin] -path_delay $delay]
+    if {[llength $path_end] == 0} {
+      refuse "no $delay path through $pin"
+    }
+    puts $out [format "%s %s %.4f %.4f %s" $delay $pin $flat_slack \
+                 [get_property [lindex $path_end 0] slack] $start]
+  }
+  close $out
+  result [expr {[llength $rows] == 2 * $path_count}] paths "[llength $rows] paths timed through the views"
+}
+puts "view_gap: $side $corner done"
+exit [expr {$::failures == 0 ? 0 : 1}]
