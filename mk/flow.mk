@@ -94,10 +94,12 @@ $(FLOW_STAMPS)/$(1).route.hash: FORCE
 	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Routing Finish $(ROUTE_SCRIPTS) $($(1)_ROUTE_SCRIPTS)
 
 $(FLOW_STAMPS)/$(1).finish.hash: FORCE $($(1)_FINISH_DEPS)
-	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Finish ECO $(ROOT)/flow/scripts/final_reports.tcl $(ROOT)/flow/scripts/trunk_guard.tcl $($(1)_FINISH_INPUTS)
+	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Finish ECO $(ROOT)/flow/scripts/final_reports.tcl $(ROOT)/flow/scripts/trunk_guard.tcl \
+	  $(ROOT)/flow/scripts/grid_resistance.tcl $($(1)_FINISH_INPUTS)
 
 $(FLOW_STAMPS)/$(1).eco.hash: FORCE
 	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk ECO "" $(ROOT)/flow/scripts/eco_hold.tcl $(ROOT)/flow/scripts/trunk_guard.tcl \
+	  $(ROOT)/flow/scripts/grid_resistance.tcl \
 	  $(ROOT)/flow/scripts/trunk_clearance.tcl \
 	  $(ROOT)/flow/scripts/scan_port_buffers.tcl
 

@@ -95,6 +95,9 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/antenna_rounds.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Finish
+# The IR estimate takes the kit's sheet and cut resistance from its LEF, since
+# the platform's layer RC, a fit for signal wires, puts Metal1 at ten times it.
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/grid_resistance.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_FINAL_REPORT_TCL = $(PROJECT)/flow/scripts/final_reports.tcl
 # The partitions' layout comes from the partition's own GDS after its ECO.
