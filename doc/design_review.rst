@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading only, in two rounds. Each
-row gives a failing case that the review worked through, its severity, the fix
-now in the specification, and the test or run that covers it. Severity is
-serious (S) or moderate (M). A bench run is named by its ``+test`` argument in
-``tb/channelizer_tb.sv``.
+The plan was reviewed before design work by reading only, in two rounds, and
+the outline that the synthesized size gave was reviewed again at RTL freeze.
+Each row gives a failing case that the review worked through, its severity,
+the fix now in the specification, and the test or run that covers it.
+Severity is serious (S), moderate (M) or minor (m). A bench run is named by
+its ``+test`` argument in ``tb/channelizer_tb.sv``.
 
 First round
 -----------
@@ -56,8 +57,9 @@ First round
      - S
      - In ``scan_mode`` the partitions' ``rst_n`` comes from the ``rst_n``
        port through a mux after that register.
-     - Scan shift simulation through every chain (open until scan is
-       inserted)
+     - Scan shift simulation through every chain (``make scan-shift`` in run
+       ``channelizer_route_6``: 88 chains and 19,216 flops pass, and the
+       partitions' reset register carries both 0 and 1)
    * - R5
      - A core reset alone clears a partition with an AXI read pending, so
        RVALID never rises. A request forwarded in the release cycle reaches a
@@ -91,9 +93,13 @@ First round
        ``0.65 W - 1715`` um. A 1.4:1 outline shrunk around shorter
        partitions puts the keep-out 18 um into them.
      - S
-     - The die width is set from the corridor (at least 2,840 um for 130 um)
-       and spare height stays at the ends of the stack.
-     - Floorplan script refuses a corridor under 130 um
+     - The outline script never makes the die narrower than 2,840 um, where
+       the corridor reaches 130 um, and spare height stays at the ends of the
+       stack. The built die is 4,091.04 um wide, set by the stack's height at
+       1.4:1, and its corridor is 944.02 um.
+     - The macro script and ``make check-floorplan-final`` refuse a corridor
+       under 130 um (``make check-floorplan-test`` fails an outline narrowed
+       to 2,611 um), and 944.02 um in run ``channelizer_route_6``
    * - R9
      - The stage budget used a 0.15 ns setup time, but scan flops need 0.34 ns
        at the slow corner. The two-port SRAM read keeps only about 0.5 ns for
@@ -109,8 +115,8 @@ First round
      - M
      - TopMetal2 straps cross each SRAM's Metal4 supply pins with stacked
        vias, at least 12 crossings a net for the two-port macro.
-     - Grid check at sign-off and the current-density check (open until
-       routing)
+     - Grid check at sign-off and ``make current-density``, both passing in
+       run ``channelizer_route_6`` (worst 24.3% of the 70% table at the top)
 
 Second round
 ------------
@@ -180,3 +186,65 @@ Second round
        begun is finished, and the buffer's write address runs on across the
        reset so that unread samples are not overwritten.
      - Bench ``reset_dig`` (every block sent is complete and correct)
+
+Outline review at RTL freeze
+----------------------------
+
+The outline that the synthesized size gave (partitions of 1,600 x 684.18 um,
+a die of 4,091.04 x 2,921.94 um) was read against the requirements, the
+specification and :doc:`physical`. Each row below gives what was found and
+the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 5 30 25
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - O1
+     - The partition was kept 1,600 um wide while its height grew to
+       684.18 um, so the stack sets the die height and 1.4:1 its width, and
+       the die is 11.95 mm2. The top's own cells and SRAMs (1.09 mm2) fill
+       15% of the 7.28 mm2 beside the partition column, and the corridor is
+       944 um where 130 um is needed.
+     - S
+     - A partition about 1,950 um wide at the same 54% is 147 rows, 563 um
+       tall, and gives a die of about 3,414 x 2,438 um (8.3 mm2) with a
+       154 um corridor. Its two delay-line SRAMs must be stacked, because side
+       by side they reach x 1,794 um, past the column's edge at 1,424 um. The
+       released outline stands for release 1.0, and the wider outline is the
+       next derivative, with its own review, build and sign-off.
+     - Run ``channelizer_route_6`` (SIGNOFF PASS at both levels on the
+       released outline, die areas of 1,094,688 and 11,953,773 um2 within the
+       ``die_area_um2`` goals), and the derivative's own runs
+   * - O2
+     - The specification's floorplan section still gave the planned
+       2,840 x 2,030 um die, 470 um partitions and a keep-out at x 919 to
+       1,069 um, y 1,143 to 1,293 um. A monitor placed from it lands about
+       440 um west and 535 um south of the built keep-out, on the block's grid
+       and wiring.
+     - m
+     - The section is written from the built outline, with the keep-out box
+       x 1,356.86 to 1,506.86 um, y 1,678.16 to 1,828.16 um, and the
+       placement of every partition and SRAM.
+     - ``make check-floorplan-final`` on run ``channelizer_route_6``
+       (keep-out centre 1,431.86, 1,753.16 um)
+   * - O3
+     - :doc:`physical` still reported the partition of run
+       ``channel_group_route_2`` (SIGNOFF OPEN on one SRAM pin), said that
+       ``read_registers.tcl`` was not yet run although the partition's
+       ``config.mk`` runs it, and gave 76% for a 470 um strip where the
+       figure is 79%.
+     - m
+     - The page gives the routed and signed-off figures of run
+       ``channelizer_route_6`` and the read flops as placed.
+     - The sign-off reports of run ``channelizer_route_6``
+
+The same review checked the FFT length against the SRAM sizes of the
+requirements: 256 points fill the weight memory and the longest delay
+line exactly, 512 points do not fit, and 128 points leave every SRAM half
+empty or worse for about 114,000 cells. It stays at 256 (see "Cell estimates"
+in :doc:`specification`).

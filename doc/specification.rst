@@ -207,48 +207,135 @@ partition's east edge.
 Floorplan
 ---------
 
-The die is a wide rectangle near 1.4:1, about 2,840 x 2,030 um. Its width is set
-by the monitor keep-out, not by the partitions. The partition column is about
-1,600 um wide whatever the partitions' height and stands 40 um inside the east
-edge, and the keep-out's east edge lies at ``0.35 W + 75`` um, so the corridor
-between them is
+The die is 4,091.04 x 2,921.94 um (11.95 mm2, 1.4:1), and the partition stack
+sets it. Each partition is a strip of 1,600 x 684.18 um, the height at which
+its synthesized cells and SRAMs take 54% of the core (see :doc:`physical`).
+The four partitions stand in one column 40 um inside the east edge, partition
+0 at the north, with plain channels of 34.02 um (nine rows) between them. The
+outline is derived from the partition height with 35 um channels and a 40 um
+margin at each end:
 
 .. code-block:: text
 
-   W - 40 - 1600 - (0.35 W + 75) = 0.65 W - 1715 um
+   height  4 x 684.18 + 3 x 35 + 2 x 40 = 2,921.72, up to 773 rows   2,921.94 um
+   width   1.4 x 2,921.94 = 4,090.72, up to the 0.48 um site grid  4,091.04 um
+   stack   4 x 684.18 + 3 x 34.02, centred in height              2,838.78 um
 
-A corridor of 130 um needs ``W`` of at least 2,840 um. The partitions are sized
-to 54% utilization, and height they do not need is left at the north and south
-ends of the stack, never taken out of the die width. The floorplan script
-fails when the corridor is under 130 um.
+The keep-out's east edge lies at ``0.35 W + 75`` um and the column's west edge
+at ``W - 40 - 1600`` um, so the corridor between them is ``0.65 W - 1715`` um.
+At the built width that is 944.02 um (the column at x 2,450.88 um on the site
+grid, the keep-out's edge at 1,506.86 um). The broadcast, the ``cfg_`` buses
+and the clock trunk need a corridor of 130 um, which every die at least
+2,840 um wide gives, so the outline script never makes the die narrower than
+that and the floorplan script stops on a corridor under 130 um. At this
+outline the width follows the height, not the keep-out.
 
-The four partitions are stacked in one column against the east edge, partition
-0 at the north, with 35 um plain channels between them. Each is a strip of
-about 1,600 x 470 um. Its two transpose banks lie side by side along its north
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - ``u_group0``
+     - R0
+     - 2,450.88, 2,196.18
+     - 4,050.88, 2,880.36
+   * - ``u_group1``
+     - R0
+     - 2,450.88, 1,477.98
+     - 4,050.88, 2,162.16
+   * - ``u_group2``
+     - R0
+     - 2,450.88, 759.78
+     - 4,050.88, 1,443.96
+   * - ``u_group3``
+     - R0
+     - 2,450.88, 41.58
+     - 4,050.88, 725.76
+   * - Overlap buffer SRAM
+     - R0
+     - 204.80, 1,485.12
+     - 890.29, 1,704.89
+   * - Delay line 128 SRAM
+     - MX
+     - 204.80, 869.40
+     - 989.28, 933.76
+   * - Delay line 64 SRAM
+     - MX
+     - 1,009.44, 869.40
+     - 1,793.92, 933.76
+   * - Monitor keep-out
+     -
+     - 1,356.86, 1,678.16
+     - 1,506.86, 1,828.16
+   * - Broadcast hub (168 registers)
+     -
+     - 2,310.72, 1,360.80
+     - 2,424.00, 1,568.70
+
+Inside a partition the two transpose banks lie side by side along the north
 edge in R0, so their pins face south into the logic, and they close Metal1 to
 Metal4 over that strip. The weight SRAM sits in the south-west corner in MX,
-pins facing north. Bins enter on the west edge, data flows east through
-capture, banks, weighting and inverse FFT, and the stream leaves on the east
-edge at the die boundary.
+pins facing north. The ``bin_``, ``cfg_``, ``clk`` and scan pins are on the
+west edge between the weight SRAM and the banks, and the stream pins are on
+the east edge. Bins enter on the west edge, the data flows east through
+capture, banks, weighting and inverse FFT, and each stream leaves the die
+level with its own partition.
 
-The top column fills the west part of the die, about 1,195 um wide. The
-digitizer pins and the sample FIFO are at the middle of the west edge, the
-overlap buffer is next to them, and the FFT runs from there towards the east
-edge of the column, with its two delay-line SRAMs as a strip near the south.
-The AXI4-Lite logic sits along the south edge under its pins.
+The top's own logic fills the die west of the column. The digitizer pins are
+at the middle of the west edge, with the sample FIFO beside them. The overlap
+buffer SRAM stands 200 um in from the west core edge, just above the die's
+middle, with its pins facing south into the FFT. The FFT's first stages lie
+south of it, above the two delay-line SRAMs, which form a strip at 30% of the
+die height with their pins facing north. The later stages and the three
+twiddle multipliers run north-east from there to the broadcast hub, which
+stands 20 um west of the column at the die's middle height. The AXI4-Lite
+slave sits along the south edge, around the east end of its pins.
 
-The monitor keep-out is 150 x 150 um, centred 35% in from the west edge and
-60% up from the south, about x 919 to 1,069 um and y 1,143 to 1,293 um on this
-outline. It is a placement blockage and a routing blockage on every layer, and
-the power grid stops at its edge. The broadcast hub sits at the column's east
-edge at the height of the stack's centre, south of the keep-out, and the
-northbound broadcast, the clock trunk and the ``cfg_`` buses pass through the
-corridor.
+The monitor keep-out is 150 x 150 um, centred at 35% of the width and 60% of
+the height (1,431.86, 1,753.16 um, taken to 0.01 um so that its edges lie on
+the 5 nm grid). It lies in the top's own logic, north-west of the hub and
+944 um west of the partitions. It is a placement blockage and a routing
+obstruction on every layer from Metal1 to TopMetal2, and the power grid stops
+at its edge. Every wire between the top's logic and the partitions reaches
+their west pins through the corridor, east of the keep-out. You place the
+chip's monitor by the box in the table above.
 
-The partition came out at 1,600 x 684 um at 54% utilization, not 470 um,
-because the multipliers take more area than planned. The outline built by the
-flow therefore follows the partition's real height, at 4,091 x 2,922 um, and
-keeps every rule above. The physical details are in :doc:`physical`.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position (um)
+   * - ``dig_*``
+     - West
+     - y 1,361.12 to 1,447.00
+   * - ``m_axis0_*`` to ``m_axis3_*``
+     - East
+     - y 2,334.26 to 2,565.46, 1,616.06 to 1,847.26, 897.86 to 1,129.06 and
+       179.66 to 410.86, each beside its own partition
+   * - ``clk``, ``rst_n``
+     - South
+     - x 1,969.44 and 1,988.64, in the corridor
+   * - ``s_axi_*``
+     - South
+     - x 200.06 to 1,306.18
+   * - ``scan_*``
+     - South
+     - x 2,009.66 to 2,515.78
+
+The positions above are those of the final layout of run
+``channelizer_route_6``. The outline stands in the sign-off limits as a goal
+on ``die_area_um2``, at most 1,094,700 um2 for the partition and
+11,953,800 um2 for the top. That run's layouts measure 1,094,688 and
+11,953,773 um2. The goals were added to the limits after the run, so its
+sign-off did not judge them.
+
+At this outline the top's own cells and SRAMs fill about 15% of the area
+beside the partition column, because the partition was kept at 1,600 um while
+its height grew. A wider partition gives a smaller die, and that outline is
+left to the next derivative (see O1 in :doc:`design_review`).
 
 Clock tree and power
 --------------------
@@ -285,23 +372,71 @@ and selects shift. Shift runs every clock at 25 MHz.
 Cell estimates
 --------------
 
+The requirements estimate about 13,500 cells a partition and 19,000 for the
+top's own logic, about 73,000 in all. Synthesis of the frozen RTL gives about
+twice that, most of it in the fifteen complex multipliers (three in the
+forward FFT and three in each inverse FFT), the partitions' weighting
+multipliers and their pipeline registers. The planned size is therefore the
+synthesized one, neither padded nor cut. The counts below are the standard
+cells at synthesis in the sign-off runs of run ``channelizer_route_6``.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells (plan)
+     - Requirements' estimate
+     - At synthesis
+     - Planned
      - SRAMs
    * - ``channel_group``
      - 13,500
+     - 27,351
+     - 27,400
      - 3
    * - ``channelizer`` own logic
      - 19,000
+     - 35,389
+     - 35,400
      - 3
    * - Whole block
      - 73,000
+     - 144,793
+     - 145,000
      - 15
 
-``FFT_POINTS`` is 256. The bins per channel, the inverse FFT length and the
-samples per block follow from it, and the channel count stays at 16. The
-memories above are sized for 256, so any other value reopens this plan. The
-counts at the first synthesis are recorded in ``runs/``.
+The sign-off limits plan 27,000 cells for a partition and 38,000 for the top,
+and their size check holds synthesis to within 1.5 times that (40,500 and
+57,000 cells with buffers and ties left out, against 25,989 and 33,585 in run
+``channelizer_route_6``). These are planned sizes of this order, not the
+requirements' estimate. The miss against that estimate is listed in
+``signoff/pending``.
+
+``FFT_POINTS`` stays at 256. The bins per channel, the inverse FFT length and
+the samples per block follow from it, and the channel count stays at 16. The
+SRAMs that the requirements name are sized for 256 points. The weight memory
+holds exactly two pages of 4 x 32 weights, the 128-sample delay line fills
+its macro's 64 words of two samples, the overlap buffer holds two blocks, and
+a bank holds the partition's 80 bins in its 128 half-words (the 64-sample
+delay line uses half of its macro). At 512 points the weight pages would need
+512 words, the longest delay line 128 words and a bank 160 half-words, so
+none of them fits. At 128 points every SRAM would be left half empty or
+worse, and a channel's response would rest on 16 weights instead of 32, while
+the block would still have about 114,000 cells. That figure is an estimate
+from the cell counts of the units in the synthesis report of run
+``channelizer_route_6``, with every other unit taken as unchanged:
+
+.. code-block:: text
+
+   partition, 16-point inverse FFT   one butterfly stage          1,027
+                                     one twiddle stage and its
+                                     complex multiplier           5,561
+                                     the 16-sample delay line       545
+                                     less a partition             7,133
+   top, 128-point forward FFT        one butterfly stage          1,185
+                                     the 32-sample delay line     1,025
+                                     less at the top              2,210
+   block                             144,793 - 4 x 7,133 - 2,210 = 114,051
+
+The forward FFT keeps its three twiddle multipliers at 128 points (seven
+radix-2 stages still hold three radix-2\ :sup:`2` pairs), and the inverse FFT
+drops one of its three. Any value other than 256 reopens this plan.
