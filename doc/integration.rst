@@ -1,17 +1,243 @@
 Integration
 ===========
 
-The channelizer is handed over as a routed block with its four partitions
-already placed inside it. You connect it at the chip top by its ports alone,
-which :doc:`interface` lists.
+The channelizer is handed over as a routed block, 4,091.04 x 2,921.94 um,
+with its four partitions already placed inside it. You connect it at the chip
+top by its ports alone, which :doc:`interface` lists. For implementation you
+time it by its Liberty views. For sign-off you time it from its own netlist,
+parasitics and constraints, which reproduce the block's sign-off.
+
+Hand-over
+---------
+
+``make handover``, run after ``make signoff``, collects the files below into
+``build/handover`` and lists each with its SHA-256 in ``MANIFEST.sha256``.
+The block's files are under ``channelizer/`` and the partition's under
+``channel_group/``, with ``LEVEL`` standing for the level's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+     - Corner or mode
+   * - ``LEVEL.gds``
+     - Layout. The block's GDS holds the partitions and the kit's SRAMs.
+     -
+   * - ``LEVEL.lef``
+     - Abstract for placement and routing
+     -
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - Netlist without and with supply pins
+     -
+   * - ``spef/LEVEL_rc_max.spef``
+     - Parasitics of the sign-off extraction at maximum RC
+     - ``slow_1p08V_125C``, ``slow_1p08V_125C_aged``
+   * - ``spef/LEVEL_rc_min.spef``
+     - Parasitics at minimum RC
+     - ``fast_1p32V_m40C``, ``fast_1p32V_m40C_aged``
+   * - ``spef/LEVEL_rc_nom.spef``
+     - Parasitics at nominal RC
+     - ``typ_1p20V_25C``
+   * - ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
+     - Constraints, with the port budgets resolved
+     - ``func``, ``shift``
+   * - ``lib/LEVEL_CORNER.lib``
+     - Timing view
+     - each of the five corners, mode ``func``
+   * - ``channelizer/lib/channelizer_CORNER_transitions.csv``
+     - Input transitions up to which each view of the block holds
+     - each of the five corners
+   * - ``longlife/longlife.py``
+     - Long-life set-up, which derives the aged and derated Liberty of the
+       kit's cells and SRAMs
+     - all
+   * - ``integration.rst``
+     - These notes
+     -
+   * - ``NOTE.md``
+     - One-page note of fresh and aged slack at every corner, at each level
+       and flat, and of grid current density, static drop and power
+     -
+
+The Liberty of the kit's cells and SRAMs is not handed over. Run
+``longlife/longlife.py --out FOLDER`` with the kit installed (``PDK_ROOT``
+and ``FLOW_HOME`` set) to derive it for the five corners. The partition's
+views are the ones that the block's own sign-off read. You need them only to
+time the block from its netlist.
+
+The three SPEF files of a level come from one extraction and differ only in
+their capacitance unit (``*C_UNIT`` 1.12, 1 and 0.88 pF), so your reader must
+honour that unit.
+
+Timing
+------
+
+Each SDC holds the level's clocks, uncertainties, case analysis, exceptions
+and 5% on-chip variation, the driver (``sg13g2_buf_4``) and load (15 fF) at
+every port, and the port budgets. A budget counts from the clock arrival at
+one register of its clock (the ``-reference_pin`` of each
+``set_input_delay`` and ``set_output_delay``), which lies nearest the mean
+arrival over all the level's registers at all five corners. The file reads
+no other file and names no path. At the chip you keep the clocks and
+exceptions and replace the drivers, loads and budgets by your own paths.
+
+The block's sign-off also turns on recovery and removal checks and the
+inferred clock-gating checks, which are timer settings outside SDC. Turn them
+on in your own run too.
+
+``make handover-replay`` times each level from the handed netlist, SPEF and
+SDC, at the block also the partition's handed views, with the Liberty that
+the handed ``longlife.py`` derives, and nothing else. It must give each
+level's worst setup and hold slack of its sign-off within 10 ps. On run
+``channelizer_route_6`` it gave, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, sign-off
+     - Setup, replay
+     - Hold, sign-off
+     - Hold, replay
+   * - ``channel_group``
+     - ``func``
+     - ``slow_1p08V_125C_aged``
+     - +0.5570
+     - +0.5566
+     - +0.5048
+     - +0.5052
+   * - ``channel_group``
+     - ``func``
+     - ``fast_1p32V_m40C``
+     - +2.3625
+     - +2.3622
+     - +0.1400
+     - +0.1400
+   * - ``channel_group``
+     - ``shift``
+     - ``slow_1p08V_125C_aged``
+     - +26.5464
+     - +26.5460
+     - +0.5048
+     - +0.5052
+   * - ``channel_group``
+     - ``shift``
+     - ``fast_1p32V_m40C``
+     - +28.5211
+     - +28.5207
+     - +0.1400
+     - +0.1400
+   * - ``channelizer``
+     - ``func``
+     - ``slow_1p08V_125C_aged``
+     - +0.2893
+     - +0.2891
+     - +0.3837
+     - +0.3839
+   * - ``channelizer``
+     - ``func``
+     - ``fast_1p32V_m40C``
+     - +2.6053
+     - +2.6050
+     - +0.0919
+     - +0.0922
+   * - ``channelizer``
+     - ``shift``
+     - ``slow_1p08V_125C_aged``
+     - +6.0198
+     - +6.0198
+     - +0.3837
+     - +0.3839
+   * - ``channelizer``
+     - ``shift``
+     - ``fast_1p32V_m40C``
+     - +7.6260
+     - +7.6260
+     - +0.0919
+     - +0.0922
+
+The largest gap is 0.4 ps. ``make handover-replay-test`` shows the replay
+failing on an SDC with one port's budget dropped, on the minimum-RC SPEF at
+the slow corner, on an SDC that sources a file and on a missing SDC.
+
+Timing views
+------------
+
+The block's views are written from the flat design, both levels' netlists
+and sign-off parasitics in one session, in mode ``func``, one corner a file.
+Each input is taken at the transition that the SDC's ``sg13g2_buf_4`` gives
+on that input's own net in the block, measured at the slowest pin that the
+net drives. ``write_timing_model`` takes setup constraints, the late clock
+arrival (hold constraints, clock-to-output arcs, ``max_clock_tree_path``) at
+that transition and hold constraints and the early clock arrival (setup
+constraints, ``min_clock_tree_path``) at the ideal transition. A view
+therefore holds for any transition at a pin from ideal up to the pin's value
+in ``channelizer_CORNER_transitions.csv``, and your run must check that every
+input of the block, clocks included, stays within it. The largest values
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - ``slow_1p08V_125C_aged``, ns
+     - ``fast_1p32V_m40C``, ns
+   * - ``clk``
+     - 0.180
+     - 0.066
+   * - ``s_axi_aclk``
+     - 0.036
+     - 0.015
+   * - ``dig_clk``
+     - 0.247
+     - 0.079
+   * - Digitizer data, ``dig_rst_n``
+     - 0.052
+     - 0.020
+   * - AXI4-Lite, ``s_axi_aresetn``
+     - 0.071
+     - 0.026
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[23:0]``
+     - 0.040
+     - 0.016
+   * - ``scan_in[87:24]``
+     - 0.572
+     - 0.154
+
+The partitions' scan inputs drive long nets inside the block, hence their
+slow transitions. Taking the early side at the ideal transition keeps the
+views safe for an input that you drive more sharply than ``sg13g2_buf_4``
+does. At ``slow_1p08V_125C_aged`` it makes the hold constraints 15 to
+141 ps larger and the setup constraints 24 to 99 ps larger than at the
+driver's own transition (4 to 31 ps and 7 to 24 ps at ``fast_1p32V_m40C``).
+
+The views carry no on-chip variation inside the block, because
+``write_timing_model`` leaves the SDC's derates out. A trial on the flat
+design of run ``channelizer_route_6``, timed with and without the 5% derates
+from an ideal clock at the ports, put the missing part at up to 0.35 ns of
+setup at ``slow_1p08V_125C_aged`` and up to 0.14 ns of hold at
+``fast_1p32V_m40C``, both at inputs and at outputs, the largest on the
+partitions' scan ports. The clock-to-output arcs give one delay, the late
+one, which a hold check at your receiving register also uses. Keep that
+margin on the block's ports when you time through the views, or time the
+block from its netlist, SPEF and SDC as above.
+
+No view of mode ``shift`` is handed over: the block's own sign-off times scan
+shift at 25 MHz at every corner, and the ``func`` views carry the
+``scan_in`` and ``scan_out`` arcs with ``scan_en`` and ``scan_mode`` held
+low. The ``shift`` SDC is there for a run that times the block from its
+netlist.
 
 Clocks
 ------
 
 ``s_axi_aclk`` must be ``clk`` divided by two, with every rising edge at the
 block's ``s_axi_aclk`` port within 0.10 ns of the matching ``clk`` edge at the
-``clk`` port, early or late, at every corner. The block's timing abstract
-describes port arcs only and cannot show the paths between the two clocks, so
+``clk`` port, early or late, at every corner. The block's timing views
+describe port arcs only and cannot show the paths between the two clocks, so
 you must check this offset in the chip's own timing run, for example as the
 difference of the two ports' clock arrivals reported at the same edge. The
 block's sign-off already includes the 0.10 ns in its uncertainty between
@@ -32,46 +258,90 @@ Test
 ----
 
 Hold ``scan_mode`` and ``scan_en`` low in functional use. In test mode every
-reset comes straight from its port and each scan chain is independent, so you
-can connect the 88 chains to the chip's test controller in any grouping.
+reset comes straight from its port and each of the 88 chains shifts on its
+own, at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+   * - 0 to 19
+     - ``clk``
+     - 240 or 241
+   * - 20
+     - ``s_axi_aclk``
+     - 192
+   * - 21 to 23
+     - ``dig_clk``
+     - 196 or 197
+   * - 24 to 87 (chain ``24 + 16p + i`` is chain ``i`` of partition ``p``)
+     - ``clk``
+     - 212 or 213
+
+You can group the chains as your test controller needs. A chain that you
+join to one of another clock needs a lock-up latch between them, because the
+block's sign-off times each chain against its own clock only.
+
+Pins and supplies
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``clk``, ``rst_n``, AXI4-Lite, ``scan_en``, ``scan_mode``,
+       ``scan_in``, ``scan_out``
+     - South
+     - Metal2
+   * - Digitizer
+     - West
+     - Metal3
+   * - Output streams, stream 0 northmost
+     - East
+     - Metal3
+
+``VDD`` and ``VSS`` are the block's straps, and you feed them at their ends
+on the outline. The TopMetal2 straps run east to west, 5.0 um wide at a
+30 um pitch, and end on the west and east edges (96 for ``VDD``, 97 for
+``VSS`` on each edge). The TopMetal1 straps run north to south, 2.2 um wide
+at a 75.6 um pitch, and end on the north and south edges (54 a net on each
+edge). The block's static drop at sign-off, 0.13% at the top and 0.10% in a
+partition, was solved with ideal supplies on its TopMetal2 pins, so the drop
+of your grid up to them adds to it.
+
+The abstract obstructs Metal1 to TopMetal2 over the whole outline, and
+TopMetal2 is the kit's top metal, so you can route nothing over the block.
+
+Monitor keep-out
+----------------
+
+The keep-out for the chip's aging and process monitor is the box from x
+1,356.86 to 1,506.86 um and y 1,678.16 to 1,828.16 um in block coordinates
+(150 x 150 um). In the block's final database it is a hard placement
+blockage with a routing blockage over it on all seven routing layers, Metal1
+to TopMetal2. Nothing else lies inside: no instance, and no signal wire, via,
+supply shape, pin or fill shape on any layer. ``make handover`` checks this
+with ``scripts/keepout_contents.tcl`` and stops if anything is found, and
+``make handover-keepout-test`` shows the check failing on a box over the
+logic.
+
+The abstract obstructs the box like the rest of the outline, so as handed
+over the block offers no route into the box. A monitor placed there needs its
+connections and an opening in the abstract agreed with the block's owner.
+
+Metal fill and density
+----------------------
+
+Neither level's GDS holds metal fill, and neither level's sign-off ran the
+kit's density rules. Fill and density over the block are the chip's, to add
+and check with the rest of the chip.
 
 Weights
 -------
 
 The weight memories are RAMs and are not cleared by reset. Load both pages of
 every partition before you select them.
-
-Hand-over
----------
-
-``make handover``, run after ``make signoff``, collects what the chip top
-needs into ``build/handover``, with a SHA-256 manifest:
-
-- ``channelizer/``: the routed top's GDS (the partitions and the kit SRAMs
-  inside it), its abstract LEF, its netlist with and without supply pins, and
-  one Liberty view for each of the five corners in ``lib/``;
-- ``channel_group/``: the same for the partition, whose views the top's own
-  sign-off reads;
-- ``longlife/longlife.py``: the long-life set-up, which derives the aged
-  and derated views from the kit's Liberty;
-- ``integration.rst``: these notes;
-- ``NOTE.md``: the one-page note of fresh and aged slack at every corner, at
-  each level and flat, and of grid current density, static drop and power at
-  both levels, written by ``scripts/handover_note.py`` from the sign-off
-  reports and the project's own checks.
-
-The top's views are written from the flat design, both levels' netlists and
-sign-off parasitics in one session, in mode ``func``, one corner a session,
-without port drivers. Their setup and hold constraints are single values
-taken at an ideal input transition, so a port that the chip drives with a slow
-transition needs more setup time and less hold time than its view gives. In a
-trial on the layouts of run ``channelizer_route_5`` at the aged slow corner,
-a 0.5 ns transition on every data input added 0.10 to 0.21 ns to each input's
-setup constraint and took as much from its hold constraint. Drive the block's
-inputs with sharp transitions, or keep that much margin on them in the chip's
-timing.
-
-No view of mode ``shift`` is handed over: the block's own sign-off times scan
-shift at 25 MHz at every corner, and the ``func`` views carry the
-``scan_in`` and ``scan_out`` arcs with ``scan_en`` and ``scan_mode`` held
-low.
