@@ -224,7 +224,7 @@ digits (tlast in bit 36, tid in bits 35:32). ``counts.hex`` holds the number of
 samples, of blocks and of transfers per stream, and the final overflow flags
 (bit 0 the forward FFT, bit 1 + p partition p), one value a line.
 
-Eight folders hold inputs for the project's own checks instead, written by
+Eleven folders hold inputs for the project's own checks instead, written by
 hand or by the scripts named below. ``ci_checks/`` has the constraint files
 that the CI placement gate must refuse, and ``check_floorplan/`` the database
 edits that the floorplan check must refuse. ``flat_timing/`` and
@@ -241,7 +241,14 @@ good set of sign-off reports, flat timing table and current-density logs and
 a copy of it for each fault, for ``make handover-note-test``, and
 ``antenna_strict/make_cases.py`` small layouts of one unprotected gate in a
 cell named as the partition, with a Metal1 wire drawn at the top or inside
-it, for ``make antenna-strict-test``.
+it, for ``make antenna-strict-test``. ``view_transitions/make_cases.py``
+writes small tables of partition input transitions and measurements above
+and below them, for ``make view-transitions-test``, and
+``reset_x_netlist/unreset_tvalid.py`` a copy of the partition's netlist
+whose ``tvalid`` flop has no reset, for ``make reset-x-netlist-test``.
+``handover_replay/make_cases.py`` writes copies of a handed SDC without the
+budget of the worst setup path's port, and with a line that sources a file,
+for ``make handover-replay-test``.
 """
 
 

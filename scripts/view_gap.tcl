@@ -1,4 +1,4 @@
-# Partition-input paths, flat and through the views
+# Partition-pin paths, flat and through the views
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root scripts check_result.tcl]
@@ -53,22 +53,43 @@ if {$side eq "flat"} {
 }
 suppress_msg 1010
 
-set inputs {}
+set crossings [dict create input {} output {}]
 foreach group $groups {
   foreach pin [get_pins $group/*] {
-    if {[get_property $pin direction] eq "input"} {
-      lappend inputs $pin
+    set direction [get_property $pin direction]
+    if {$direction in {input output} && [get_full_name $pin] ne "$group/clk"} {
+      dict lappend crossings $direction $pin
     }
   }
 }
 
-# Name the partition input that a flat path crosses
-proc crossing {path_end} {
+# Name the partition pin that a flat path crosses
+# The pin is found on the top's net next to the first point inside a
+# partition for an input, or next to the last one for an output.
+proc crossing {path_end direction} {
+  set previous ""
+  set group ""
   foreach point [get_property $path_end points] {
-    set name [get_full_name [get_property $point pin]]
-    if {[regexp {^(u_group\d)/} $name -> group]} {
-      set net [get_full_name [get_nets -of_objects [get_property $point pin]]]
-      return $net
+    set pin [get_property $point pin]
+    if {[regexp {^(u_group\d)/} [get_full_name $pin] -> inside]} {
+      if {$direction eq "input" && $previous ne ""} {
+        return [partition_pin $previous $inside]
+      }
+      set group $inside
+    } elseif {$direction eq "output" && $group ne ""} {
+      return [partition_pin $pin $group]
+    } else {
+      set previous $pin
+    }
+  }
+  return ""
+}
+
+proc partition_pin {pin group} {
+  foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    set name [get_full_name $candidate]
+    if {[string match $group/* $name] && [llength [split $name /]] == 2} {
+      return $name
     }
   }
   return ""
@@ -77,24 +98,26 @@ proc crossing {path_end} {
 # Find the worst paths through the partitions' inputs
 if {$side eq "flat"} {
   set out [open $::env(GAP_PATHS) w]
-  foreach delay {max min} {
-    set ends [find_timing_paths -through $inputs -path_delay $delay -group_path_count 1000 \
-                -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
-    set seen {}
-    foreach path_end $ends {
-      set pin [crossing $path_end]
-      if {$pin eq "" || [dict exists $seen $pin]} {
-        continue
+  foreach direction {input output} {
+    foreach delay {max min} {
+      set ends [find_timing_paths -through [dict get $crossings $direction] -path_delay $delay \
+                  -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+      set seen {}
+      foreach path_end $ends {
+        set pin [crossing $path_end $direction]
+        if {$pin eq "" || [dict exists $seen $pin]} {
+          continue
+        }
+        dict set seen $pin 1
+        set start [get_full_name [get_property $path_end startpoint]]
+        puts $out [format "%s %s %.4f %s %s" $delay $pin [get_property $path_end slack] $start \
+                     [get_full_name [get_property $path_end endpoint]]]
+        if {[dict size $seen] == $path_count} {
+          break
+        }
       }
-      dict set seen $pin 1
-      set start [get_full_name [get_property $path_end startpoint]]
-      puts $out [format "%s %s %.4f %s %s" $delay $pin [get_property $path_end slack] $start \
-                   [get_full_name [get_property $path_end endpoint]]]
-      if {[dict size $seen] == $path_count} {
-        break
-      }
+      result [expr {[dict size $seen] == $path_count}] ${direction}_$delay "[dict size $seen] partition ${direction}s"
     }
-    result [expr {[dict size $seen] == $path_count}] paths_$delay "[dict size $seen] partition inputs"
   }
   close $out
 } else {
@@ -120,7 +143,7 @@ if {$side eq "flat"} {
                  [get_property [lindex $path_end 0] slack] $start]
   }
   close $out
-  result [expr {[llength $rows] == 2 * $path_count}] paths "[llength $rows] paths timed through the views"
+  result [expr {[llength $rows] == 4 * $path_count}] paths "[llength $rows] paths timed through the views"
 }
 puts "view_gap: $side $corner done"
 exit [expr {$::failures == 0 ? 0 : 1}]

@@ -164,27 +164,69 @@ that misstate the requirements). Weaknesses and checks left out:
   (at the pad's width), and TopVia2 vias whose solver nodes lie a few microns
   off the via (by the fewest cuts of the vias between the two nodes). The
   second is an estimate of which via carries the current.
-- The flow's own IR analysis of the top, with its default activity, reads
-  39.7 mV on VDD and 33.3 mV on VSS in run `channelizer_route_5`
-  (33.8 mV and 34.3 mV in run `channelizer_route_4`, 19.6 mV and 13.3 mV on
-  the pass before, with the grid drawn the same). Read from its voltage file
-  of run `channelizer_route_4` (PSM at the slow corner, 0.27 W of default-activity
-  power, against sign-off's 161.7 mW), the worst VDD nodes are Metal1 rails
-  of the top's own multiplier logic halfway between two via stacks to
-  TopMetal1, which stand 75.6 um apart (1,040 of 1.76 million nodes drop more
-  than 10 mV, in about twenty patches). The patches follow where placement
-  puts the densest logic, which changes between passes. The rail pitch of the
-  via stacks was not changed; sign-off's `ir` check (0.13%) is the figure
-  that counts.
+- The flow's own IR analysis read 39.7 mV on VDD and 33.3 mV on VSS at the
+  top (3.3% and 2.8%) and 34.0 mV on VSS in the partition (2.8%) in run
+  `channelizer_route_6`, where sign-off reads 0.13% and 0.10%. The grid is
+  whole: every one of the 12,702 VDD and 13,081 VSS crossings of a Metal1
+  rail with a TopMetal1 strap has its full via stack. The cause was the
+  analysis: it took its resistances from the platform's `setRC.tcl`, a fit
+  for signal wires that puts Metal1 at 1.367 ohm a square (the kit's LEF
+  gives 0.135) and the cuts at a tenth of the LEF's, and it uses
+  default-activity power (0.27 W at the slow corner, against the workload's
+  161.6 mW). The worst VDD node lay at the keep-out's south-east corner,
+  on a Metal1 rail that the keep-out cuts, 61.1 um from its nearest via
+  stack. `flow/scripts/grid_resistance.tcl` now gives the analysis the
+  LEF's values at both levels; on the same databases it reads 12.9 mV and
+  15.0 mV at the top (1.07% and 1.25%) and 6.35 mV and 7.18 mV in the
+  partition (0.53% and 0.60%). The estimate still rests on default activity.
 - The design is about twice the requirements' cell estimate, so the partition
-  and the die are larger than the plan's, which needs the same review again.
-- Surviving mutants that the top ports cannot show: at the partition a
-  transpose-bank flop without reset, a register-read condition while
-  `cfg_ack` is low, an SRAM and a capture clock-gate enable stuck at 1 (power
-  only), a settings capture and a stage-3 position counter; at the top a
-  withdrawn-request pulse that only an AXI reset can cause.
-- The four-state simulation cannot show an unknown on the stream outputs,
-  because Icarus takes an unknown `if` condition as false.
+  and the die are larger than the plan's. The outline review (O1 in
+  `doc/design_review.rst`) finds that a partition about 1,950 um wide would
+  give a die of about 3,414 x 2,438 um (8.3 mm2) instead of 11.95 mm2; the
+  released outline stands, and the wider one is left to the next derivative.
+- Ten mutants survive `signoff --only mutants` (commit d81ebae, RTL
+  063068c): six of the partition's 20 control mutants, which is exactly the
+  70% bar, so one more survivor fails sign-off, and at the top three of 30
+  and one of the 20 control mutants. No bench was added, because none of
+  them changes what a port shows within `doc/interface.rst`. For all but one
+  this was shown by an equivalence run (Yosys and ABC) of the module against
+  a hand-edited copy with the mutant's change, under the stated conditions,
+  outside the repository; the runs are not kept here:
+  - `weight_read` without reset (`transpose_bank.sv:81`) loads `reading` at
+    every `clk` edge and reset clears `reading`, so it is 0 from the first
+    edge of any reset while everything it feeds is still held in reset.
+    Runs of all twelve bench cases from three random start states (72 runs)
+    did not show it either.
+  - The register read condition stuck at 1 (`group_registers.sv:87`) changes
+    `cfg_rdata` only while `cfg_ack` is low, where it is not defined.
+  - A transpose bank enabled in every cycle (`transpose_bank.sv:114`, and
+    bank 1 of `u_group0` at the top) reads while idle, and such a read
+    reaches the stream only through the sequencer's own read of the same
+    address (for a bank never written in a cycle it is read), so only power
+    changes; the same holds for the capture clock gate held open
+    (`channel_group.sv:71`, `u_group2` at the top), whose registers reach the
+    bank only with a write enable.
+  - Settings of inverse stages 4 and 5 taken in every cycle
+    (`twiddle_stage.sv:49`) are read by the next stage only with a channel's
+    first sample, when both copies agree (channels of 32 samples).
+  - Bit 3 of the inverse FFT's input position inverted (`inverse_fft.sv:39`)
+    leaves unchanged the bit 0 and the comparison with 1 that stage 1 reads.
+  - A weight read withdrawn in the partition's last read cycle and still
+    acknowledged (`group_registers.sv:117`, top): only `s_axi_aresetn`
+    withdraws a request while `cfg_hold` is low, and the stray acknowledge
+    falls one `clk` cycle later while the AXI slave is still in reset (shown
+    on a hand model of the reset synchronizers at the minimum reset lengths).
+  - The stage-3 output position without reset (`butterfly_stage.sv:70`) is
+    set to 0 by the next channel's first output before any valid sample
+    leaves stage 3. This one is argued only: its equivalence run was
+    undecided after 740 s.
+- The four-state reset simulation of the RTL cannot show an unknown on the
+  stream outputs, because Icarus takes an unknown `if` condition as false.
+  `make reset-x-netlist` runs the same sequences on the final netlists with
+  the kit's cell and SRAM models, where an unknown passes through the cells,
+  but without cell delays, and the top's bench sends no digitizer samples,
+  so only the partition's bench resets a level in mid-traffic. CI runs the
+  RTL only, since the netlists need the built design.
 - After a fix to `scan_stitch.tcl` (commit a635dcb), the partition's
   placement stamp in the stage-by-stage `build/` was renewed by hand instead
   of placing it again. The clean run `channelizer_route_6` placed it again
