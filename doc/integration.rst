@@ -214,16 +214,81 @@ does. At ``slow_1p08V_125C_aged`` it makes the hold constraints 15 to
 141 ps larger and the setup constraints 24 to 99 ps larger than at the
 driver's own transition (4 to 31 ps and 7 to 24 ps at ``fast_1p32V_m40C``).
 
-The views carry no on-chip variation inside the block, because
-``write_timing_model`` leaves the SDC's derates out. A trial on the flat
-design of run ``channelizer_route_6``, timed with and without the 5% derates
-from an ideal clock at the ports, put the missing part at up to 0.35 ns of
-setup at ``slow_1p08V_125C_aged`` and up to 0.14 ns of hold at
-``fast_1p32V_m40C``, both at inputs and at outputs, the largest on the
-partitions' scan ports. The clock-to-output arcs give one delay, the late
-one, which a hold check at your receiving register also uses. Keep that
-margin on the block's ports when you time through the views, or time the
-block from its netlist, SPEF and SDC as above.
+Every setup and hold constraint at the block's inputs includes the SDC's 5%
+on-chip variation. ``write_timing_model`` times the paths from the inputs
+without the derates, so each constraint is measured again in the same session
+from the worst path of a normal search, with the clock uncertainty at zero,
+and written into the view (``flow/scripts/view_constraints.tcl``, which also
+writes the partition's views). A setup constraint is the late data delay less
+the early capture latency plus the register's setup time, and a hold
+constraint the late capture latency plus the hold time less the early data
+delay. The view is refused, and ``make handover`` fails, unless the search
+finds exactly the constraints that the view holds, each captured at the first
+rising edge of its clock after the launch. On run ``channelizer_route_6``
+this raised all 754 values. The largest rises, both at ``scan_in[36]``, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, ns
+     - Hold, ns
+   * - ``slow_1p08V_125C_aged``
+     - 0.325
+     - 0.323
+   * - ``slow_1p08V_125C``
+     - 0.304
+     - 0.303
+   * - ``typ_1p20V_25C``
+     - 0.194
+     - 0.193
+   * - ``fast_1p32V_m40C``
+     - 0.133
+     - 0.133
+   * - ``fast_1p32V_m40C_aged``
+     - 0.142
+     - 0.141
+
+The partition's handed views of run ``channelizer_route_6`` are older than
+this step, because they are the ones that the block's sign-off read. The
+paths into the partitions get their derates in flat timing across both levels
+(``make flat-timing``).
+
+The clock-to-output arcs still carry no variation. Each gives one delay, the
+late one without derates, and your run takes it as the earliest arrival too
+when it checks hold at a register that receives an output. A trial on the
+flat design of run ``channelizer_route_6``, set up as for the views, compared
+each output's earliest arrival with the derates against its latest without
+them. The block's outputs can change earlier than the views state by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - ``fast_1p32V_m40C``, ns
+     - ``slow_1p08V_125C_aged``, ns
+   * - ``m_axis<p>_*``
+     - 0.112 to 0.117
+     - 0.297 to 0.311
+   * - AXI4-Lite
+     - 0.092 to 0.105
+     - 0.240 to 0.275
+   * - ``scan_out[23:0]``
+     - 0.080 to 0.118
+     - 0.236 to 0.320
+   * - ``scan_out[87:24]``
+     - 0.108 to 0.153
+     - 0.289 to 0.408
+
+A hold check through the views is optimistic by these amounts. If your run
+derates the views' arcs by 0.95 on the early side, as it does its own cells,
+the block's own spread between early and late remains, up to 0.022 ns at
+``fast_1p32V_m40C`` and 0.094 ns at ``slow_1p08V_125C_aged``. The same arcs
+fall short of the derated late delay by up to 0.33 ns at
+``slow_1p08V_125C_aged``, which a late derate of 1.05 on them covers. Keep
+that margin at the receivers of the block's outputs when you time through the
+views. For sign-off, time the block from its netlist, SPEF and SDC as
+described under Timing, which carries the variation on both sides.
 
 No view of mode ``shift`` is handed over: the block's own sign-off times scan
 shift at 25 MHz at every corner, and the ``func`` views carry the

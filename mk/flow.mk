@@ -156,8 +156,8 @@ $(eval $(call level_rules,channelizer,$(CHANNELIZER_RTL),$(ABSTRACT)/stamp))
 # Partition views for the top
 # Each corner's Liberty is written in a session of its own, because with
 # several corners loaded every view gets the slow clock-to-output.
-$(ABSTRACT)/stamp: $(FLOW_STAMPS)/channel_group.$(ABSTRACT_STAGE) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/flow/constraints/channel_group.sdc \
-                   $(ROOT)/flow/constraints/channel_group_transitions.tcl
+$(ABSTRACT)/stamp: $(FLOW_STAMPS)/channel_group.$(ABSTRACT_STAGE) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/flow/scripts/view_constraints.tcl \
+                   $(ROOT)/flow/constraints/channel_group.sdc $(ROOT)/flow/constraints/channel_group_transitions.tcl
 	@mkdir -p $(ABSTRACT)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call level_flow,channel_group) RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \

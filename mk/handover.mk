@@ -29,7 +29,7 @@ $(HANDOVER_OUT)/channelizer/lib/channelizer_%.lib:
 	  VIEW_DIR=$(HANDOVER_OUT)/channelizer/lib timeout $(HANDOVER_TIMEOUT) sta -threads 1 -no_init -no_splash -exit \
 	  $(ROOT)/scripts/top_views.tcl > $(HANDOVER_OUT)/logs/top_views_$*.log 2>&1 || \
 	  { tail -5 $(HANDOVER_OUT)/logs/top_views_$*.log; echo "top_views: $* failed"; exit 1; }
-	@grep 'inputs driven at' $(HANDOVER_OUT)/logs/top_views_$*.log
+	@grep -e 'inputs driven at' -e 'input_constraints' $(HANDOVER_OUT)/logs/top_views_$*.log
 	@tail -1 $(HANDOVER_OUT)/logs/top_views_$*.log
 
 # One level's constraints in one mode, with the port budgets resolved

@@ -217,6 +217,18 @@ set view [file join $::env(VIEW_DIR) channelizer_${corner}.lib]
 file delete -force $view
 write_timing_model -library_name channelizer_${corner} -cell_name channelizer $view
 
+# Measure each input's constraints again with the derates
+# A view that cannot take them is removed, so that no underated view is left.
+source [file join $root flow scripts view_constraints.tcl]
+if {[catch {write_input_constraints $view [measure_input_constraints]} outcome]} {
+  result 0 input_constraints $outcome
+  file delete -force $view
+  puts "$load_name: $corner FAIL ($failures items)"
+  exit 1
+}
+lassign $outcome written change key
+result 1 input_constraints "$written rewritten with the derates, largest change [format %+.3f $change] ns ($key)"
+
 # Check what was written
 # Every port of the top must stand in the view.
 set text ""

@@ -49,81 +49,10 @@ set view $::env(VIEW_DIR)/channel_group_${corner}.lib
 write_timing_model -library_name channel_group_${corner} $view
 
 # Measure each input's constraints again with the derates
-# write_timing_model times the paths from the inputs without the session's
-# timing derates, on the data and on the clock alike, so its setup and hold
-# constraints were each about 0.2 ns optimistic at the aged slow corner.
-# Each one is taken again from the worst path of a normal search, with the
-# clock uncertainty set to zero because the top adds its own.
-set_clock_uncertainty 0 [all_clocks]
-set period [get_property [get_clocks core_clk] period]
-set constraints [dict create]
-foreach port [get_ports -filter "direction == input" *] {
-  set name [get_full_name $port]
-  if {$name eq "clk"} {
-    continue
-  }
-  foreach edge {rise fall} {
-    foreach {delay type} {max setup min hold} {
-      foreach path_end [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-        set points [get_property $path_end points]
-        set arrival [get_property [lindex $points end] arrival]
-        set data [expr {$arrival - [get_property [lindex $points 0] arrival]}]
-        if {$delay eq "max"} {
-          set required [expr {$arrival + [get_property $path_end slack]}]
-          set margin [expr {$data - ($required - $period)}]
-        } else {
-          set required [expr {$arrival - [get_property $path_end slack]}]
-          set margin [expr {$required - $data}]
-        }
-        set key $name,$type,$edge
-        if {![dict exists $constraints $key] || $margin > [dict get $constraints $key]} {
-          dict set constraints $key $margin
-        }
-      }
-    }
-  }
-}
+source $::env(PROJECT)/flow/scripts/view_constraints.tcl
+lassign [write_input_constraints $view [measure_input_constraints]] written change key
+puts "write_views: $written input constraints measured with the derates, largest change [format %+.3f $change] ns ($key)"
 
-# Write them into the view
-set file [open $view]
-set lines [split [read $file] \n]
-close $file
-set pin ""
-set type ""
-set edge ""
-set written 0
-set patched {}
-foreach line $lines {
-  regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge
-  if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
-    set type ""
-  } elseif {[regexp {timing_type : (\w+);} $line -> timing_type]} {
-    set type ""
-    if {[regexp {^(setup|hold)_(\w+)$} $timing_type -> check clock_edge]} {
-      if {$clock_edge ne "rising"} {
-        error "write_views: $pin has a $timing_type constraint"
-      }
-      set type $check
-    }
-  } elseif {$type ne "" && [regexp {^(\s*values\(")([-0-9.eE]+)("\);.*)$} $line -> head value tail]} {
-    set key $pin,$type,$edge
-    if {![dict exists $constraints $key]} {
-      error "write_views: no $type path from $pin on a $edge edge"
-    }
-    set line [format "%s%.5f%s" $head [dict get $constraints $key] $tail]
-    dict set constraints $key written
-    incr written
-  }
-  lappend patched $line
-}
-dict for {key value} $constraints {
-  if {$value ne "written"} {
-    error "write_views: the view has no constraint $key"
-  }
-}
-set file [open $view w]
-puts -nonewline $file [join $patched \n]
-close $file
-puts "write_views: $written input constraints measured with the derates"
+# Write the abstract
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/channel_group.lef
 puts "write_views: channel_group_${corner}.lib from ${stage}"
