@@ -129,7 +129,7 @@ $(FLOW_STAMPS)/$(1).eco: $(FLOW_STAMPS)/$(1).finish $(FLOW_STAMPS)/$(1).eco.hash
 	  RUN_LOG_NAME_STEM=6_0_eco_hold run
 	for round in 1 2 3 4; do \
 	  $(call level_flow,$(1)) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/trunk_clearance.tcl \
-	    RUN_LOG_NAME_STEM=6_0_trunk_clearance_$$$$round run || exit 1; \
+	    RUN_LOG_NAME_STEM=6_0_trunk_clearance_$$$$round CLEARANCE_ROUND=$$$$round run || exit 1; \
 	  if grep -q '^trunk_clearance: clear' $(FLOW_WORK)/logs/ihp-sg13g2/$(1)/eco/6_0_trunk_clearance_$$$$round.log; then break; fi; \
 	  if [ $$$$round -eq 4 ]; then echo "trunk_clearance: nets still too close to a trunk after three rounds"; exit 1; fi; \
 	done

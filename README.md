@@ -251,10 +251,10 @@ its commit.
 | `doc/` | Specification, interface (ports, registers, arithmetic), physical design, integration notes, design review |
 | `rtl/` | SystemVerilog: `common/` wrappers, `fft/` both FFTs, `group/` the partition, `top/` the top level |
 | `model/` | Bit-exact reference model in Python and the vector generator |
-| `tb/` | Self-checking top-level testbench `channelizer_tb`, the four-state reset bench, and own cell models for gate-level shift |
+| `tb/` | Self-checking top-level testbench `channelizer_tb`, the four-state reset benches of the top and the partition, and own cell models for gate-level simulation |
 | `tests/cases/` | Test vectors written by `model/gen_cases.py`, and faulty inputs for the project's own checks |
 | `flow/` | OpenROAD-flow-scripts configuration, constraints by mode, and the floorplan, pin, grid, scan, clock-tree and ECO scripts |
-| `scripts/` | Long-life set-up (`longlife.py`), scan shift simulation, flat timing, grid current density, floorplan check, layout pictures |
+| `scripts/` | Long-life set-up (`longlife.py`), scan shift and netlist reset simulation, flat timing, partition input transitions, grid current density, floorplan check, hand-over views, constraints and replay, layout pictures |
 | `signoff/` | Sign-off configuration per level, the locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -271,8 +271,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's
 tests, checks that the committed vectors match their generator, derives the
 long-life views and tests their refusal of a loosened view, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, runs
-the four-state reset simulation and its fault demo, tests the hand-over
-note's refusals, takes the partition
+the four-state reset simulation of the RTL of both levels and its fault demo,
+tests the hand-over note's refusals and the partition input transition
+check's refusals, takes the partition
 through synthesis, floorplan and placement (scan chains stitched), holds the
 placed partition to its constraints (unconstrained endpoints, constraints that
 match nothing, macro legality, supply connections, each seen to fail on a
@@ -287,8 +288,12 @@ at commit 077281c held to three cores beside a sign-off run.
 `make signoff` builds both levels to GDS through their ECO, runs the whole
 `signoff run` of the partition beside the top's build and then that of the
 top, and the project's own checks: `make scan-shift` (every chain on the
-final netlists), `make reset-x`, and `make own-checks` (flat timing across
-both levels at every mode and corner, skew and insertion per clock, grid
+final netlists), `make reset-x` (the RTL and the final netlists of both
+levels with the kit's cell and SRAM models; `make reset-x-netlist-test`
+shows the netlist runs failing on a partition whose `tvalid` flop has no
+reset), and `make own-checks` (flat timing across both levels at every mode
+and corner, skew and insertion per clock, the transitions at the partition
+inputs against those its views were written at, grid
 current density, floorplan and chains on the final databases, off-grid
 pins only inside unaltered kit SRAMs at the top, and antennas on the top's
 whole GDS with an edited copy of the kit's antenna deck that sees the nets
@@ -304,13 +309,19 @@ for the top (`SIGNOFF_JOBS_channel_group`, `SIGNOFF_JOBS_channelizer`);
 `SIGNOFF_FLAGS=--record` adds each run to `runs/signoff.csv`.
 
 `make handover`, after `make signoff`, collects the hand-over to chip
-integration into `build/handover`: both levels' GDS, abstract LEF, netlists
-and timing views for every corner (the top's written from the flat design,
-one corner a session, by `scripts/top_views.tcl`), the long-life set-up
-script, a SHA-256 manifest, and the one-page note of fresh and aged slack and
+integration into `build/handover`: both levels' GDS, abstract LEF, netlists,
+sign-off SPEF (one file per extraction corner), SDC in both modes with the
+port budgets resolved, and timing views for every corner (the top's written
+from the flat design, one corner a session, by `scripts/top_views.tcl`, at
+the transition that the SDC's driver gives at each input and with derated
+input constraints), the long-life set-up script, a SHA-256 manifest, and the
+one-page note of fresh and aged slack and
 grid current density that `scripts/handover_note.py` writes from the sign-off
 reports and the own checks (`make handover-note-test`, part of `make ci`,
 shows the note refused on a missing figure, an unparsed line, a missing row
-or ratio, and marked on a failed sign-off). `doc/integration.rst` describes
-the hand-over. Other targets: `make help`. `build/` holds every result and is never
+or ratio, and marked on a failed sign-off). `make handover-replay` times
+each level from the handed files alone and holds its worst setup and hold
+slack to sign-off's within 10 ps (`make handover-replay-test` shows it
+failing on a dropped budget, the wrong SPEF corner, an SDC that sources a
+file and a missing SDC). `doc/integration.rst` describes the hand-over. Other targets: `make help`. `build/` holds every result and is never
 committed.
