@@ -125,11 +125,12 @@ $(FLOW_STAMPS)/$(1).finish: $(FLOW_STAMPS)/$(1).route $(FLOW_STAMPS)/$(1).finish
 $(FLOW_STAMPS)/$(1).eco: $(FLOW_STAMPS)/$(1).finish $(FLOW_STAMPS)/$(1).eco.hash
 	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/$(1)/eco
 	cp $(FLOW_WORK)/results/ihp-sg13g2/$(1)/base/6_final.{odb,sdc,spef} $(FLOW_WORK)/results/ihp-sg13g2/$(1)/eco/
+	rm -f $(FLOW_WORK)/results/ihp-sg13g2/$(1)/eco/trunk_clearance_stretches.txt
 	$(call level_flow,$(1)) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_hold run
 	for round in 1 2 3 4; do \
 	  $(call level_flow,$(1)) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/trunk_clearance.tcl \
-	    RUN_LOG_NAME_STEM=6_0_trunk_clearance_$$$$round CLEARANCE_ROUND=$$$$round run || exit 1; \
+	    RUN_LOG_NAME_STEM=6_0_trunk_clearance_$$$$round run || exit 1; \
 	  if grep -q '^trunk_clearance: clear' $(FLOW_WORK)/logs/ihp-sg13g2/$(1)/eco/6_0_trunk_clearance_$$$$round.log; then break; fi; \
 	  if [ $$$$round -eq 4 ]; then echo "trunk_clearance: nets still too close to a trunk after three rounds"; exit 1; fi; \
 	done
