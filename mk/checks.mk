@@ -287,11 +287,13 @@ view-transitions:
 
 # Write the table of the views from the last measurement
 # The views are inputs of the top's build, so a new table means building
-# the top again and measuring once more. VIEW_TRANSITIONS_RUN names the run
-# that the measurement comes from.
+# the top again and measuring once more. Each new range holds the one
+# before, so that the views only widen and the loop ends. The top rebuilt
+# against the first table moved 194 of its transitions outside it (run
+# channelizer_route_7). VIEW_TRANSITIONS_RUN names the measured run.
 view-transitions-table:
 	cd $(ROOT) && python3 scripts/view_transitions.py table --measured $(TRANSITIONS_OUT) \
-	  --corners '$(CHECKS_CORNERS)' --run $(VIEW_TRANSITIONS_RUN) --out $(TRANSITIONS_TABLE)
+	  --corners '$(CHECKS_CORNERS)' --run '$(VIEW_TRANSITIONS_RUN)' --keep $(TRANSITIONS_TABLE) --out $(TRANSITIONS_TABLE)
 
 # Show that the check fails on a transition above the table, one below it,
 # a missing corner and an unparsed line
