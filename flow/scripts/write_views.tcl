@@ -27,7 +27,8 @@ if {[file exists $::env(RESULTS_DIR)/${stage}.spef]} {
 # write_timing_model takes every setup and hold constraint at the input
 # transition of this session. Each setup constraint is written at the
 # largest transition that the routed top gives at that pin over the four
-# instances, and each hold constraint at the smallest.
+# instances, with a margin, and each hold constraint at the ideal edge,
+# since nothing holds the top to a smallest transition.
 source $::env(PROJECT)/flow/constraints/channel_group_transitions.tcl
 set transitions [dict get $input_transitions $corner]
 foreach port [get_ports -filter "direction == input" *] {
