@@ -200,3 +200,14 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - 0 (6.28% of capacity)
      - 0 (router); kit deck clean in the sign-off run
      - 5,472,707 (flow's count, partitions included)
+   * - :doc:`channelizer_route_7`
+     - ``channelizer``
+     - 063068c
+     - placement to GDS against the partition's views at the top's transitions with derated constraints (flow inputs of commit 833c287), partition as in run ``channelizer_route_6``; top sign-off SIGNOFF FAIL (setup -0.004 ns at one partition input through the views; LVS error on the partition report)
+     - 35,389 (with 4 partitions and 3 SRAMs)
+     - 0.00 (worst +0.15)
+     - 0.00
+     - +0.11 (fresh fast, extracted)
+     - 0 (6.29% of capacity)
+     - 0 (router)
+     - 5,474,267 (flow's count, partitions included)
