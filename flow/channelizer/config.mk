@@ -74,7 +74,11 @@ export LEVEL_SDC = $(PROJECT)/flow/constraints/channelizer_cts.sdc
 # Hold is repaired 0.20 ns inside the limit, since extraction took 0.13 ns
 # from the global-route estimate at the fast corner.
 export HOLD_SLACK_MARGIN = 0.20
-export SETUP_SLACK_MARGIN = 0.05
+# Setup is repaired 0.20 ns inside the limit, since sign-off's maximum-RC
+# corner read the scan input paths into the partitions about 0.15 ns worse
+# than the flow's extraction (runs channelizer_route_6 and _7), and 0.05 ns
+# left one of them 0.004 ns short.
+export SETUP_SLACK_MARGIN = 0.20
 # axi_clk is a divided copy of clk at the chip, so its small tree is delayed
 # to the core tree's mean arrival at the registers.
 export BALANCE_CLOCKS = axi_clk:core_clk
