@@ -40,11 +40,12 @@ for byte that of run `channelizer_route_6`) meets flat timing by +0.209 ns
 (setup) and +0.080 ns (hold), but its sign-off fails by 0.004 ns of setup
 at one partition input, timed through the new, pessimistic views, and its
 LVS stopped on the partition's report, whose GDS hash no longer matched a
-rewritten file. Its transitions at the
-partition inputs left the first table, so the views were written once more
-(commit 8ddbd87), and these flow inputs have not yet been built. The next
-step is a whole `make signoff` from a clean checkout of this commit; release
-1.0 follows from that run. The figures below come from run
+rewritten file. Its transitions at the partition inputs left the first
+table, so the views were written once more (commit 8ddbd87), and these flow
+inputs have not yet been built, nor has the top's setup margin of 0.20 ns
+in place of 0.05 ns (commit 523ca51), which answers that miss. The next
+step is a whole `make signoff` from a clean checkout; release 1.0 follows
+from that run. The figures below come from run
 `channelizer_route_6` (commit d9151f9) and, where a row says so, run
 `channelizer_route_7` (flow inputs of commit 833c287).
 
@@ -77,9 +78,9 @@ now meets by 1.06 ns. The thinnest margin is +0.003 ns at the aged slow
 corner in mode `func`, at the scan data input of the first flop of a
 partition chain (`u_group0/u_transpose_bank/issue_channel[0]`), fed from the
 top's `scan_in[36]` port: the path that sign-off, through the partition's
-views, meets by +0.289 ns. About 0.2 ns of that difference lies in the
-views, whose input constraints are taken at an ideal input transition (see
-the weaknesses below).
+views, meets by +0.289 ns. The difference lies in the views of that run,
+whose input constraints were taken at an ideal input transition and without
+the derates (see the weaknesses below).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -147,9 +148,9 @@ cell count. Weaknesses and checks left out:
   `channelizer_route_6` too), against a flow setup margin of 0.05 ns, and a
   hold delay cell of the top drives a 142 fF net on that path. The scan
   inputs are timed in mode `func` against the scan data inputs of the
-  partition's first flops, with `scan_en` held low. The flow's setup margin
-  on these paths, or their timing in mode `func`, has to change before the
-  next build meets sign-off.
+  partition's first flops, with `scan_en` held low. The top's flow now
+  repairs setup 0.20 ns inside the limit instead of 0.05 ns; that change
+  has not been built.
 - A partition's finish stage that runs again writes its GDS again with new
   date stamps (1,548 bytes in run `channelizer_route_7`), and the top's
   sign-off then no longer trusts the partition's report, which holds the
