@@ -171,8 +171,9 @@ and in run :doc:`channelizer_route_6`, against the flow's setup margin of
 delay cell in front of a 142 fF net. The scan inputs are timed in mode
 ``func`` against the scan data inputs of the partition's first flops,
 although ``scan_en`` is held low there; whether that timing should stand is
-left to the next change of the constraints, and until then the flow needs
-more setup margin on these paths.
+left to the next change of the constraints. Commit 523ca51 has the top's
+flow repair setup 0.20 ns inside the limit instead of 0.05 ns; that is not
+yet built.
 
 The LVS check stopped with an error on the partition: "nothing shows that
 this macro is clean". The partition's sign-off report records the hash of
