@@ -317,7 +317,7 @@ netlist. A whole CI run took 23 minutes on clean clones at commits
 294538a and eee1f9b (`.ci/run` with an empty HOME and no other environment
 but `PATH`, held to eight cores), 26 minutes at commit f9b96c3, 33 minutes
 at commit 077281c held to three cores beside a sign-off run, and 30 minutes
-at commit 5b70b05 held to four cores beside a flow run.
+at commits 5b70b05 and 9168221 held to four cores beside a flow run.
 
 `make signoff` builds both levels to GDS through their ECO, runs the whole
 `signoff run` of the partition beside the top's build and then that of the
