@@ -72,7 +72,7 @@ def write_table(args):
         f"# Largest transition times {MAX_SCALE} plus {MAX_ADD} ns, smallest at the ideal edge, in ns.",
     ]
     if args.keep:
-        lines.append("# Each range also holds the range of the table before it, so that the views only widen.")
+        lines.append("# Each largest transition also holds that of the table before it, so that the views only widen.")
     lines.append("set input_transitions {")
     for corner in args.corners.split():
         measured = read_measured(args.measured, corner)
@@ -81,15 +81,12 @@ def write_table(args):
         print(f"view_transitions: {corner}: {len(measured)} ports")
         lines.append(f"  {corner} {{")
         for port in sorted(measured):
-            largest, smallest = measured[port][:2]
-            upper = ceil_hundredth(largest * MAX_SCALE + MAX_ADD)
-            lower = 0.0
+            upper = ceil_hundredth(measured[port][0] * MAX_SCALE + MAX_ADD)
             if args.keep:
                 if port not in earlier[corner]:
                     raise Refused(f"the earlier table has no port {port} at {corner}")
                 upper = max(upper, earlier[corner][port][0])
-                lower = min(lower, earlier[corner][port][1])
-            lines.append(f"    {port} {{{upper:.2f} {lower:.2f}}}")
+            lines.append(f"    {port} {{{upper:.2f} 0.00}}")
         lines.append("  }")
     lines.append("}")
     Path(args.out).write_text("\n".join(lines) + "\n")
@@ -136,7 +133,7 @@ def main():
     parser.add_argument("--table")
     parser.add_argument("--run")
     parser.add_argument("--out")
-    parser.add_argument("--keep", help="earlier table whose ranges the new one must hold")
+    parser.add_argument("--keep", help="earlier table whose largest transitions the new one must hold")
     args = parser.parse_args()
     try:
         if args.action == "table":
