@@ -203,7 +203,7 @@ not yet a figure to close on. Area is that of cells and SRAMs.
    * - :doc:`channelizer_route_7`
      - ``channelizer``
      - 063068c
-     - placement to GDS against the partition's views at the top's transitions with derated constraints (flow inputs of commit 833c287), partition as in run ``channelizer_route_6``; top sign-off SIGNOFF FAIL (setup -0.004 ns at one partition input through the views; LVS error on the partition report)
+     - placement to GDS against the partition's views at the top's transitions with derated constraints (flow inputs of commit 833c287), partition as in run ``channelizer_route_6``; top sign-off SIGNOFF FAIL (setup -0.004 ns at one partition input through the views; LVS, DRC and levels failed because the partition GDS was written again after its sign-off)
      - 35,389 (with 4 partitions and 3 SRAMs)
      - 0.00 (worst +0.15)
      - 0.00

@@ -145,8 +145,7 @@ along the east edge, the SRAMs and the keep-out in the west half.
      - 11,264, all inside kit SRAMs, each SRAM equal to the kit's
    * - Top sign-off
      - SIGNOFF PASS, 30 checks
-     - SIGNOFF FAIL: slack (69 of 70) and LVS (an error, 12 of 13); the
-       other checks listed below passed
+     - SIGNOFF FAIL: 26 checks passed; slack, LVS, DRC and levels failed
 
 Sign-off's slack check failed by 0.004 ns at the aged slow corner in mode
 ``func``, on ``scan_in[43]`` into ``u_group1/scan_in[3]``, one of 11,740
@@ -181,7 +180,24 @@ its GDS, and the partition's finish stage had written the GDS again (same
 database, 1,548 bytes of date stamps differ), so the report no longer
 matched it. Checks that passed: lock, design, size, bench, coverage, equiv,
 structure, gatesim, mutants, grid, rtl, placement, antenna, routing,
-crossings, power, ir, parasitics, electrical, macros, corners. The remaining checks (clocks, DRC, levels, goals, record) had not ended when this record was written.
+crossings, power, ir, parasitics, electrical, macros, corners, constrained,
+clocks, exceptions, sdc and goals (the layouts measure 11,953,773 um2 of die).
+The same cause failed two more checks, in the command's own words:
+
+.. code-block:: text
+
+   FAIL  drc     3 of 4 items passed, 5294 s
+         fail rule/metal1_pin_Offgrid: 9216 of '3.1 metal1_pin_Offgrid: ...' at (4008.69, 2845.82) in channelizer
+   FAIL  levels  0 of 1 items passed, 0 s
+         fail channel_group: no run of its own has judged this GDS
+   SIGNOFF FAIL channelizer (not signed off): 26 passed; failed: drc, lvs, slack, levels
+
+With the partition not trusted, DRC looked inside it and found the kit
+SRAMs' own off-grid ``metal1`` pins, which ``make kit-sram-offgrid`` holds
+to the kit's layout; that check passed on this run's GDS (11,264 markers, all inside unaltered kit SRAMs). The power check
+passed at 82.4 mW, against 161.6 mW in run :doc:`channelizer_route_6`; the
+difference was not examined. The run wrote its figures to the trial copy's
+``runs/signoff.csv``, which was not taken over.
 
 Trunk clearance
 ---------------

@@ -39,8 +39,9 @@ new views in run `channelizer_route_7` (stage by stage, its partition byte
 for byte that of run `channelizer_route_6`) meets flat timing by +0.209 ns
 (setup) and +0.080 ns (hold), but its sign-off fails by 0.004 ns of setup
 at one partition input, timed through the new, pessimistic views, and its
-LVS stopped on the partition's report, whose GDS hash no longer matched a
-rewritten file. Its transitions at the partition inputs left the first
+LVS, DRC and levels checks failed because the partition's GDS had been
+written again (the same database, new date stamps) after the partition's
+sign-off, whose report holds the earlier file's hash. Its transitions at the partition inputs left the first
 table, so the views were written once more (commit 8ddbd87), and these flow
 inputs have not yet been built, nor has the top's setup margin of 0.20 ns
 in place of 0.05 ns (commit 523ca51), which answers that miss. The next
