@@ -90,7 +90,7 @@ on in your own run too.
 SDC, at the block also the partition's handed views, with the Liberty that
 the handed ``longlife.py`` derives, and nothing else. It must give each
 level's worst setup and hold slack of its sign-off within 10 ps. On run
-``channelizer_route_6`` it gave, in ns:
+``channelizer_route_8`` (release 1.0) it gave, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -133,31 +133,31 @@ level's worst setup and hold slack of its sign-off within 10 ps. On run
    * - ``channelizer``
      - ``func``
      - ``slow_1p08V_125C_aged``
-     - +0.2893
-     - +0.2891
-     - +0.3837
-     - +0.3839
+     - +0.2168
+     - +0.2169
+     - +0.3563
+     - +0.3562
    * - ``channelizer``
      - ``func``
      - ``fast_1p32V_m40C``
-     - +2.6053
-     - +2.6050
-     - +0.0919
-     - +0.0922
+     - +2.5579
+     - +2.5577
+     - +0.0937
+     - +0.0938
    * - ``channelizer``
      - ``shift``
      - ``slow_1p08V_125C_aged``
-     - +6.0198
-     - +6.0198
-     - +0.3837
-     - +0.3839
+     - +5.9676
+     - +5.9676
+     - +0.3563
+     - +0.3562
    * - ``channelizer``
      - ``shift``
      - ``fast_1p32V_m40C``
-     - +7.6260
-     - +7.6260
-     - +0.0919
-     - +0.0922
+     - +7.5999
+     - +7.5999
+     - +0.0937
+     - +0.0938
 
 The largest gap is 0.4 ps. ``make handover-replay-test`` shows the replay
 failing on an SDC with one port's budget dropped, on the minimum-RC SPEF at
@@ -176,8 +176,8 @@ that transition and hold constraints and the early clock arrival (setup
 constraints, ``min_clock_tree_path``) at the ideal transition. A view
 therefore holds for any transition at a pin from ideal up to the pin's value
 in ``channelizer_CORNER_transitions.csv``, and your run must check that every
-input of the block, clocks included, stays within it. The largest values
-are:
+input of the block, clocks included, stays within it. The largest values in
+the hand-over of run ``channelizer_route_8`` (release 1.0) are:
 
 .. list-table::
    :header-rows: 1
@@ -186,32 +186,32 @@ are:
      - ``slow_1p08V_125C_aged``, ns
      - ``fast_1p32V_m40C``, ns
    * - ``clk``
-     - 0.180
+     - 0.179
      - 0.066
    * - ``s_axi_aclk``
      - 0.036
      - 0.015
    * - ``dig_clk``
-     - 0.247
-     - 0.079
+     - 0.260
+     - 0.078
    * - Digitizer data, ``dig_rst_n``
-     - 0.052
-     - 0.020
+     - 0.046
+     - 0.018
    * - AXI4-Lite, ``s_axi_aresetn``
-     - 0.071
-     - 0.026
+     - 0.068
+     - 0.025
    * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[23:0]``
-     - 0.040
-     - 0.016
+     - 0.047
+     - 0.019
    * - ``scan_in[87:24]``
-     - 0.572
-     - 0.154
+     - 0.663
+     - 0.165
 
 The partitions' scan inputs drive long nets inside the block, hence their
 slow transitions. Taking the early side at the ideal transition keeps the
 views safe for an input that you drive more sharply than ``sg13g2_buf_4``
-does. At ``slow_1p08V_125C_aged`` it makes the hold constraints 15 to
-141 ps larger and the setup constraints 24 to 99 ps larger than at the
+does. In a trial on run ``channelizer_route_6``, at
+``slow_1p08V_125C_aged`` it made the hold constraints 15 to 141 ps larger and the setup constraints 24 to 99 ps larger than at the
 driver's own transition (4 to 31 ps and 7 to 24 ps at ``fast_1p32V_m40C``).
 
 Every setup and hold constraint at the block's inputs includes the SDC's 5%
@@ -224,35 +224,41 @@ the early capture latency plus the register's setup time, and a hold
 constraint the late capture latency plus the hold time less the early data
 delay. The view is refused, and ``make handover`` fails, unless the search
 finds exactly the constraints that the view holds, each captured at the first
-rising edge of its clock after the launch. On run ``channelizer_route_6``
-this raised all 754 values. The largest rises, both at ``scan_in[36]``, were:
+rising edge of its clock after the launch. On run ``channelizer_route_8``
+this rewrote all 754 values at each corner. The largest change a corner, in
+each case a setup constraint of a partition's scan input, was:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Setup, ns
-     - Hold, ns
+     - Change, ns
+     - Input
    * - ``slow_1p08V_125C_aged``
-     - 0.325
-     - 0.323
+     - +0.304
+     - ``scan_in[28]``
    * - ``slow_1p08V_125C``
-     - 0.304
-     - 0.303
+     - +0.285
+     - ``scan_in[28]``
    * - ``typ_1p20V_25C``
-     - 0.194
-     - 0.193
+     - +0.180
+     - ``scan_in[28]``
    * - ``fast_1p32V_m40C``
-     - 0.133
-     - 0.133
+     - +0.125
+     - ``scan_in[33]``
    * - ``fast_1p32V_m40C_aged``
-     - 0.142
-     - 0.141
+     - +0.133
+     - ``scan_in[33]``
 
-The partition's handed views of run ``channelizer_route_6`` are older than
-this step, because they are the ones that the block's sign-off read. The
-paths into the partitions get their derates in flat timing across both levels
-(``make flat-timing``).
+The partition's handed views, which the block's own build and sign-off read,
+are written the same way by ``flow/scripts/write_views.tcl``: each input's
+setup constraint at the largest transition that the block gives that pin over
+the four instances (with a margin), its hold constraint at the ideal edge,
+and every input constraint measured again with the derates. In run
+``channelizer_route_8`` the block drives 41 of the 540 partition input
+transitions (108 inputs at five corners) above those the partition's views
+were written at, by up to 0.142 ns; the block's sign-off is judged with flat
+timing across both levels as well, which passes.
 
 The clock-to-output arcs still carry no variation. Each gives one delay, the
 late one without derates, and your run takes it as the earliest arrival too

@@ -211,3 +211,14 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - 0 (6.29% of capacity)
      - 0 (router)
      - 5,474,267 (flow's count, partitions included)
+   * - :doc:`channelizer_route_8`
+     - both
+     - 063068c
+     - release 1.0: whole ``make signoff`` from a clean checkout of commit 9707fb3, partition as in run ``channelizer_route_6``, top against the partition's views of the widened table and with 0.20 ns of setup margin; both levels SIGNOFF PASS; own checks ``view-transitions`` and ``antenna-strict`` FAIL
+     - 35,389 (with 4 partitions and 3 SRAMs)
+     - 0.00 (worst +0.33)
+     - 0.00
+     - +0.10 (fresh fast, extracted)
+     - 0 (6.30% of capacity)
+     - 0 (router)
+     - 5,475,060 (flow's count, partitions included)

@@ -176,9 +176,13 @@ def note(args, corners):
         "",
         "## Timing views",
         "",
-        "The views in lib/ are written per corner, each in a session of its own, without port drivers, at an "
-        "ideal input transition. Their input constraints are scalars: an input driven with a slow transition "
-        "needs more setup time and less hold time than its view gives (the integration notes give the figures).",
+        "The block's views in channelizer/lib/ are written from the flat design, one corner a session, in mode "
+        "func, without port drivers. Each input's setup constraint is taken at the transition that the SDC's "
+        "driver gives on the input's own net (channelizer_CORNER_transitions.csv) and its hold constraint at the "
+        "ideal edge, and every input constraint is measured again with the 5% derates, so a view holds for any "
+        "input transition up to that file's value. Each clock-to-output arc is the late delay without the "
+        "derate, so a hold check through an output is optimistic (the integration notes give the figures). "
+        "The partition's views in channel_group/lib/ are those that the block's sign-off read.",
     ]
     text = "\n".join(lines) + "\n"
     verdicts = [reports[level]["verdict"] for level in LEVELS] + [flat_verdict] + \

@@ -9,159 +9,169 @@ each, which weight each channel's 32 bins and return to the time domain with a
 32-point inverse FFT. The core clock is 117.5 MHz, control is AXI4-Lite, and
 each partition sends its channels on an AXI4-Stream without TREADY.
 
-![Routed top, run channelizer_route_6](runs/images/channelizer_route_6.png)
+![Routed top, run channelizer_route_8](runs/images/channelizer_route_8.png)
 
-The picture shows the signed-off top of run `channelizer_route_6` (4,091 x
-2,922 um): the four partitions stacked along the east edge, the forward
-FFT's two delay SRAMs and the overlap buffer SRAM in the west half, the monitor
-keep-out, and the top's own logic between them. The partition of the same
-run is in `runs/images/channel_group_route_6.png`: the two transpose banks
-along the north edge, the weight memory in the south-west corner and the
-inverse FFT and weighting logic between them.
+The picture shows the signed-off top of release 1.0, run
+`channelizer_route_8` (4,091 x 2,922 um): the four partitions stacked along
+the east edge, the forward FFT's two delay SRAMs and the overlap buffer SRAM
+in the west half, the monitor keep-out, and the top's own logic between
+them. The partition, byte for byte that of run `channelizer_route_6`, is in
+`runs/images/channel_group_route_6.png`: the two transpose banks along the
+north edge, the weight memory in the south-west corner and the inverse FFT
+and weighting logic between them.
 
 ## Status
 
-Both levels passed sign-off on the layouts of run `channelizer_route_6`: a
-whole `make signoff` from a clean clone of commit d9151f9 with an empty
-`build/`, which built both levels from the RTL (commit 063068c, the RTL
-freeze, see below) to GDS, ran each level's whole sign-off and the
-project's own checks, in 4 hours 20 minutes on 15 cores. Its final
-databases are byte for byte those of run `channelizer_route_5`, built stage
-by stage from the same flow inputs. The table below gives that run's
-figures unless a row names another.
+**Release 1.0** is the commit tagged `v1.0`, which adds `doc/release.rst`: both levels built from
+the RTL (commit 063068c, the RTL freeze, see below) to GDS and signed off in
+run `channelizer_route_8`, a whole `make signoff` from a clean clone of
+commit 9707fb3 with an empty `build/`, and handed over by `make handover`
+from the same build. The release commit changes only records and documents
+against commit 9707fb3, so no flow input or check differs. `doc/release.rst`
+gives what is signed off, what is open, how to rebuild it and what follows.
+The figures below come from run `channelizer_route_8` unless a row names
+another run.
 
-Since that run the partition's timing views were found optimistic at their
-inputs and are now written at the transitions that the top gives and with
-derated constraints, the flow's IR estimate takes the kit's resistance, and
-the clearance step keeps earlier rounds' stretches blocked (see the
-weaknesses below and run `channelizer_route_7`). The top built against the
-new views in run `channelizer_route_7` (stage by stage, its partition byte
-for byte that of run `channelizer_route_6`) meets flat timing by +0.209 ns
-(setup) and +0.080 ns (hold), but its sign-off fails by 0.004 ns of setup
-at one partition input, timed through the new, pessimistic views, and its
-LVS, DRC and levels checks failed because the partition's GDS had been
-written again (the same database, new date stamps) after the partition's
-sign-off, whose report holds the earlier file's hash. Its transitions at the partition inputs left the first
-table, so the views were written once more (commit 8ddbd87), and these flow
-inputs have not yet been built, nor has the top's setup margin of 0.20 ns
-in place of 0.05 ns (commit 523ca51), which answers that miss. The next
-step is a whole `make signoff` from a clean checkout; release 1.0 follows
-from that run. The figures below come from run
-`channelizer_route_6` (commit d9151f9) and, where a row says so, run
-`channelizer_route_7` (flow inputs of commit 833c287).
+**Both levels end SIGNOFF PASS.** Two of the project's own checks fail on
+this run, so `make signoff` itself ends FAIL; both stay open in
+`signoff/pending` with their figures (see the weaknesses below):
 
-**Partition.** Its whole `signoff run` in run `channelizer_route_6` ends
-**SIGNOFF PASS** with 28 checks passing (setup +0.557 ns, hold +0.140 ns, LVS
-and the kit's DRC deck with its extra rules clean, IR 0.10%, every pin
-within its slew limit, worst 0.586 ns against 0.595 ns). All of the
-partition's Metal4 and Metal5 trunk wire is drawn at 0.40 um, and no other
-net lies closer to it than the spacing table allows (the clearance step
-after the ECO, see run `channelizer_route_5`).
+- `make view-transitions`: the top drives 41 of 540 partition input
+  transitions (108 inputs at five corners) above those at which the
+  partition's views were written, by up to 0.142 ns (`cfg_addr[6]`, 0.862 ns
+  against 0.72 ns at the fresh slow corner, 0.881 ns against 0.74 ns aged).
+  Setup through the partition inputs stays pessimistic in the views on the ten worst paths at every
+  corner (`make view-gap`), and flat timing across both levels meets every
+  path.
+- `make antenna-strict`: one gate inside `u_group1`, on a net that the top
+  draws to the partition's pin, reaches an antenna ratio of 243.6 by the
+  edited deck (limit 200, tolerance 220). The kit's own deck, sign-off's
+  antenna check and the flow's pass it.
 
-**Top.** Flow figures: setup +0.45 ns, hold +0.10 ns on the flow's
-extraction, no overflow, no router or antenna violation, all 63,876 um of
-Metal4 and Metal5 trunk wire (376 nets) at 0.40 um. Its whole sign-off run
+**Partition.** Its whole `signoff run` ends **SIGNOFF PASS** with 29 checks
+passing (setup +0.557 ns, hold +0.140 ns, LVS and the kit's DRC deck with its
+extra rules clean, IR 0.10%, every pin within its slew limit, worst 0.586 ns
+against 0.595 ns, outline 1,094,688 um2 within its goal). Its final database
+is byte for byte that of runs `channelizer_route_5` and
+`channelizer_route_6`. All of the partition's Metal4 and Metal5 trunk wire
+is drawn at 0.40 um, and no other net lies closer to it than the spacing
+table allows.
+
+**Top.** Flow figures: setup +0.33 ns, hold +0.10 ns on the flow's
+extraction, no overflow, no router or antenna violation, all 65,587 um of
+Metal4 and Metal5 trunk wire (371 nets) at 0.40 um. Its whole sign-off run
 (13 threads, after the partition's had ended) ends **SIGNOFF PASS** with 30
-checks passing: slack 70 of 70 (setup +0.289 ns at the aged slow corner, on
-`scan_in[36]` into `u_group0/scan_in[12]`; hold +0.092 ns at the fresh fast
-corner), LVS (1,758,058 instances, 51,524 nets, 481 ports), DRC (main rules;
+checks passing: slack 70 of 70 (setup +0.217 ns at the aged slow corner, on
+`scan_in[28]` into `u_group0/scan_in[4]`; hold +0.094 ns at the fresh fast
+corner), LVS (1,757,431 instances, 51,699 nets, 481 ports), DRC (main rules;
 the kit's extra rules are not run on a design of over 10,000 cells),
-routing, electrical, clocks, ir (0.13%), power (161.6 mW), levels and goals.
+routing, electrical, clocks, ir (0.12%), power (161.9 mW), levels and goals.
 With the partition's report at PASS, the command takes the partition as a
 black box at the top, as it does the kit's SRAMs. `make kit-sram-offgrid`
 checks the kit SRAMs' off-grid pins in the top's whole GDS, and
 `make antenna-strict` the antennas of the nets across the partition's edge,
 which sign-off's antenna check cannot see.
 
-Flat timing across both levels passes at every mode and corner. The
-`cfg_ack` read path that missed by 0.030 ns in run `channelizer_route_4`
-now meets by 1.06 ns. The thinnest margin is +0.003 ns at the aged slow
-corner in mode `func`, at the scan data input of the first flop of a
-partition chain (`u_group0/u_transpose_bank/issue_channel[0]`), fed from the
-top's `scan_in[36]` port: the path that sign-off, through the partition's
-views, meets by +0.289 ns. The difference lies in the views of that run,
-whose input constraints were taken at an ideal input transition and without
-the derates (see the weaknesses below).
+Flat timing across both levels (both netlists and sign-off parasitics in
+one session) passes at every mode and corner: worst setup +0.259 ns at the
+aged slow corner on `scan_out[32]`, from the partition output
+`u_group0/scan_out[8]`, a path that sign-off at the top, through the
+partition's views, meets by +0.319 ns (see the weaknesses on the views'
+clock-to-output arcs); worst hold +0.072 ns at the aged fast corner on a
+scan data input of the forward FFT's memory control (sign-off +0.094 ns at
+the fresh fast corner on the same endpoint). The thinnest setup margin of
+run `channelizer_route_6`, +0.003 ns at the first flop of a partition chain
+behind `scan_in[36]`, is gone: the top is now built against views that are
+not optimistic for setup at the partition inputs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run` of `channel_group`, run `channelizer_route_6` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run` of `channel_group`, run `channelizer_route_8` |
 | Partition setup, every corner | 8.51 ns, slack >= 0 | met at all five corners in both modes, worst +0.557 ns (aged slow) | same run |
 | Partition hold, every corner | slack >= 0, fresh and aged | met, worst +0.140 ns (fresh fast) | same run |
 | Partition DRC, LVS, antennas, routing | clean | clean: LVS, the kit's DRC deck with its extra rules (the kit SRAMs black boxes), no antenna, open, short or routing marker | same run |
-| Partition static IR drop | 1% of the supply | 0.10% (1.21 mV on VSS) on the workload's 19.8 mW | same run |
+| Partition static IR drop | 1% of the supply | 0.10% (1.21 mV on VSS) on the workload's 19.85 mW | same run |
 | Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | met, worst 0.586 ns against 0.595 ns (SRAM data pin, aged slow) | same run |
-| Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `make current-density` on the `ir` files of run `channelizer_route_6` |
-| Top grid current density | 70% of the LEF's DC limits | worst 24.3% of the 70% table (a Metal1 rail), PASS; every solver segment matched, SRAM stack pads and strap-crossing vias included | `make current-density` on the `ir` files of run `channelizer_route_6` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `signoff run` of `channelizer`, run `channelizer_route_6` |
-| Top setup and hold, every mode and corner | slack >= 0 | +0.289 ns setup (aged slow, `scan_in[36]` to `u_group0/scan_in[12]`), +0.092 ns hold (fresh fast) | same run |
+| Partition outline at 54% utilization | at most 1,094,700 um2 (1,600 x 684.18 um) | 1,094,688 um2 (goal met) | same run |
+| Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `make current-density`, run `channelizer_route_8` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `signoff run` of `channelizer`, run `channelizer_route_8` |
+| Top setup and hold, every mode and corner | slack >= 0 | +0.217 ns setup (aged slow, `scan_in[28]` to `u_group0/scan_in[4]`), +0.094 ns hold (fresh fast, `scan_in[10]` to a scan data input of the forward FFT) | same run |
 | Top transition and parasitics | Liberty and 1.2 ns limits, every net extracted | met; every net extracted | same run |
-| Top static IR drop and power | 2% of the supply | 0.13% (1.55 mV on VDD), 161.6 mW on the workload | same run |
+| Top static IR drop and power | 2% of the supply | 0.12% (1.45 mV on VDD), 161.9 mW on the workload | same run |
 | Top DRC and LVS | clean | clean: the kit's DRC main rules (extra rules not run at this size), LVS with the signed-off partition and the kit SRAMs as black boxes | same run |
-| Kit SRAMs' off-grid pins in the top's whole GDS | only the kit's own, unaltered | 11,264 off-grid `metal1_pin` markers, all inside the 15 kit SRAM instances, each SRAM cell equal to the kit's layout on every layer: PASS | `make kit-sram-offgrid` on the flow's final GDS of run `channelizer_route_6` |
-| Top routing | clean | clean (no marker, no open or short) | `signoff run` of `channelizer`, run `channelizer_route_6` |
-| Antennas across the partition's edge, top's whole GDS | the kit's antenna rules (ratio 200), nets across the partition's edge included | no marker on a net that the top draws; one gate inside the partition's weight SRAM at 208.4 (10 markers), let stand up to 220 (see the weaknesses): PASS | `make antenna-strict` (commit ce84374) on the flow's final GDS of run `channelizer_route_6` |
-| Hand-over | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, long-life script, one-page note | 36 files with a SHA-256 manifest: SPEF for each extraction corner, SDC of both modes with the budgets resolved, the top's five views at `sg13g2_buf_4`'s transition at each input with derated input constraints, each with all 479 signal ports and read back; a session of handed files alone meets each level's sign-off setup and hold within 0.4 ps (`make handover-replay`) | `make handover` (commit 873e380, 13.5 minutes at three jobs) on the layouts of run `channelizer_route_6` |
-| Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | PASS in all 10 sessions: worst setup +0.003 ns (core_clk, aged slow, scan data input of `u_group0/u_transpose_bank/issue_channel[0]`), axi_clk +1.06 ns, hold +0.098 ns (fresh fast), skew at most 0.51 ns (core_clk), insertion at most 3.87 ns (axi_clk) | `make flat-timing` on both sign-off runs of run `channelizer_route_6` |
-| Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 63,876 um at the top (376 nets); no other net closer than the spacing table allows | flow final reports and clearance step, run `channelizer_route_6` |
-| SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | `signoff run` of `channelizer`, run `channelizer_route_6` |
-| Top routing, flow | no overflow | 6.28% of capacity, no overflow, 0 router and antenna violations | flow reports, run `channelizer_route_6` |
-| Flow's own IR analysis, top, default activity | 2% of the supply (the top's share of 3% per rail) | 39.7 mV on VDD and 33.3 mV on VSS (3.3% and 2.8%) with the platform's signal-wire resistance in run `channelizer_route_6`; 12.9 mV and 15.0 mV (1.07% and 1.25%) on the same database with the kit LEF's resistance, and 11.4 mV and 10.6 mV (0.95% and 0.88%) on the top of run `channelizer_route_7`; sign-off's solve with the workload's activity gives 0.13% | flow final report with `grid_resistance.tcl` |
-| Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_6` |
-| Floorplan, corridor and keep-out | as planned | every item passes at both levels (keep-out centre 1,431.86, 1,753.16 um; partition utilization 63.2% after routing) | `make check-floorplan-final` on the final databases of run `channelizer_route_6` |
-| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | the two whole sign-off runs of run `channelizer_route_6` |
+| Top routing | clean | clean (no marker, no open or short) | same run |
+| Die | near 1.4:1, partitions at 54%, at most 11,953,800 um2 | 4,091.04 x 2,921.94 um (1.4:1), 11,953,773 um2 (goal met) | same run |
+| Top grid current density | 70% of the LEF's DC limits | worst 21.0% of the 70% table (a VDD Metal1 rail), PASS; every solver segment matched, SRAM stack pads and strap-crossing vias included | `make current-density`, run `channelizer_route_8` |
+| Kit SRAMs' off-grid pins in the top's whole GDS | only the kit's own, unaltered | 11,264 off-grid `metal1_pin` markers, all inside the 15 kit SRAM instances, each SRAM cell equal to the kit's layout on every layer: PASS | `make kit-sram-offgrid`, run `channelizer_route_8` |
+| Antennas across the partition's edge, top's whole GDS | the kit's antenna rules (ratio 200), nets across the partition's edge included | **FAIL**: one gate inside `u_group1` on a net that the top draws at 243.6 (10 markers); the gate inside the partition's weight SRAM at 208.4 (10 markers) let stand up to 220 | `make antenna-strict` on the flow's final GDS of run `channelizer_route_8` |
+| Partition input transitions against the views | every transition within the views' table | **FAIL**: 41 of 540 above it, by up to 0.142 ns (`cfg_addr[6]`, fresh slow) | `make view-transitions`, run `channelizer_route_8` |
+| Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | PASS in all 10 sessions: worst setup +0.259 ns (core_clk, aged slow, `scan_out[32]` from `u_group0/scan_out[8]`), axi_clk +1.726 ns, hold +0.072 ns (aged fast), skew at most 0.495 ns (core_clk), insertion at most 3.968 ns (axi_clk) | `make flat-timing`, run `channelizer_route_8` |
+| Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 65,587 um at the top (371 nets); no other net closer than the spacing table allows | flow final reports and clearance step, run `channelizer_route_8` |
+| SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | `signoff run` of `channelizer`, run `channelizer_route_8` |
+| Top routing, flow | no overflow | 6.30% of capacity, no overflow, 0 router and antenna violations | flow reports, run `channelizer_route_8` |
+| Flow's own IR analysis, top, default activity | 2% of the supply (the top's share of 3% per rail) | 11.2 mV on VDD and 13.4 mV on VSS (0.93% and 1.12%) with the kit LEF's resistance; 39.7 mV and 33.3 mV with the platform's signal-wire resistance in run `channelizer_route_6`; sign-off's solve with the workload's activity gives 0.12% | flow final report with `grid_resistance.tcl`, run `channelizer_route_8` |
+| Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_8` |
+| Floorplan, corridor and keep-out | as planned | every item passes at both levels (keep-out centre 1,431.86, 1,753.16 um, nothing inside it; corridor 944.02 um; partition utilization 63.2% after routing) | `make check-floorplan-final`, run `channelizer_route_8` |
+| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | both sign-off runs of run `channelizer_route_8` |
 | FFT block acceptance | at most 256 core cycles | 256 | bench `workload` in both sign-off runs |
 | Samples lost while out of reset | 0 | 0 | same |
-| Coverage | 90% of lines and branches | partition 98.1% lines and 96.8% branches, top 98.8% and 98.1% | `signoff --only coverage`, commit ab9164b |
-| Mutants | 85% of 30, 70% of 20 control | partition 30 of 30 and 14 of 20, top 27 of 30 and 19 of 20; each survivor's reason below | `signoff --only mutants`, commits ab9164b and d81ebae |
-| Four-state reset simulation | no control output unknown | RTL and the final netlists of both levels: AXI4-Lite READY, VALID and responses, each stream's `tvalid`, `tlast`, `tid` and `tdata`, and the partition's `cfg_ack`, known after every reset from X in every register (19,216 at the top, 3,404 in the partition) | `make reset-x` on the final netlists of run `channelizer_route_6` (2 minutes) |
-| Cells, whole block | about 73,000 | about 145,000 at synthesis (27,351 a partition, 35,389 top own logic) | the two sign-off runs |
-| Partition outline at 54% utilization | at most 1,094,700 um2 (1,600 x 684.18 um) | 1,094,688 um2 | `signoff run` of `channel_group`, run `channelizer_route_6` |
-| Die | near 1.4:1, partitions at 54%, at most 11,953,800 um2 | 4,091.04 x 2,921.94 um (1.4:1), 11,953,773 um2, corridor 944 um | `make check-floorplan-final`, run `channelizer_route_6` |
+| Coverage | 90% of lines and branches | partition 98.1% lines and 96.8% branches, top 98.8% and 98.1% | both sign-off runs of run `channelizer_route_8` |
+| Mutants | 85% of 30, 70% of 20 control | partition 30 of 30 and 14 of 20, top 27 of 30 and 19 of 20; each survivor's reason below | both sign-off runs of run `channelizer_route_8` |
+| Four-state reset simulation | no control output unknown | RTL and the final netlists of both levels: AXI4-Lite READY, VALID and responses, each stream's `tvalid`, `tlast`, `tid` and `tdata`, and the partition's `cfg_ack`, known after every reset from X in every register (19,216 at the top, 3,404 in the partition) | `make reset-x`, run `channelizer_route_8` |
+| Cells, whole block | about 73,000 | about 145,000 at synthesis (27,351 a partition, 35,389 top own logic) | both sign-off runs |
+| Hand-over | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, long-life script, one-page note | 36 files with a SHA-256 manifest: SPEF for each extraction corner, SDC of both modes with the budgets resolved, the top's five views at `sg13g2_buf_4`'s transition at each input with derated input constraints, the partition's views; a session of handed files alone meets each level's sign-off setup and hold within 0.4 ps at the aged slow and fresh fast corners in both modes (`make handover-replay`) | `make handover` and `make handover-replay` on the build of run `channelizer_route_8` |
 
-The one open item, with its figure and cause, is listed in
-`signoff/pending`: the design has about twice the requirements' estimated
-cell count. Weaknesses and checks left out:
+Four items are open in `signoff/pending`, each with its figure and cause:
+the design has about twice the requirements' estimated cell count
+(`cells-estimate`), the top drives some partition inputs more slowly than the
+views were written for (`view-transitions`), the views' clock-to-output arcs
+carry no derate (`view-outputs`), and `make antenna-strict` fails on one gate
+(`antenna-strict`). Weaknesses and checks left out:
 
-- The partition's views of run `channelizer_route_6` were optimistic: the
-  top's sign-off through them met `scan_in[36]` into `u_group0/scan_in[12]`
-  by +0.289 ns where flat timing met it by +0.003 ns, and over the ten worst
-  paths through the partition inputs the views were 0.08 to 0.47 ns
-  optimistic for setup and 0.04 to 0.24 ns for hold (`make view-gap`).
-  `write_timing_model` took every input constraint at the ideal input edge,
-  while the top drives the partition inputs at up to 1.04 ns, and it timed
-  the paths from the inputs without the 5% derates, on the data and on the
-  clock (about 0.2 ns at the aged slow corner; this was the untraced part).
-  The views are now written at the largest transition over the four
-  instances with a margin (`flow/constraints/channel_group_transitions.tcl`)
-  and hold constraints at the ideal edge, and each input constraint is
-  measured again with the derates (`flow/scripts/view_constraints.tcl`). On
-  the same layouts the new views are pessimistic on every such path, by up
-  to 0.18 ns; the top rebuilt against them in run `channelizer_route_7`
-  meets flat timing by +0.209 ns (setup) and +0.080 ns (hold). That run's
-  transitions at the partition inputs moved outside the first table in 194
-  of 1,080 cases (`make view-transitions` FAIL), so the table was widened
-  (commit 5553950) and the top has to be built and measured once more.
-- The top of run `channelizer_route_7` missed sign-off's setup by 0.004 ns
-  on `scan_in[43]` into `u_group1/scan_in[3]` through the new views, which
-  its flow met by +0.15 ns on its own extraction: sign-off's maximum-RC
-  corner reads about 0.15 ns worse on these scan paths (in run
-  `channelizer_route_6` too), against a flow setup margin of 0.05 ns, and a
-  hold delay cell of the top drives a 142 fF net on that path. The scan
-  inputs are timed in mode `func` against the scan data inputs of the
-  partition's first flops, with `scan_en` held low. The top's flow now
-  repairs setup 0.20 ns inside the limit instead of 0.05 ns; that change
-  has not been built.
+- The partition's views are written at the largest transition that the top
+  gives each input over the four instances, with a margin, from the table
+  `flow/constraints/channel_group_transitions.tcl` (transitions of runs
+  `channelizer_route_6` and `channelizer_route_7`, times 1.15 plus 0.02 ns),
+  with every hold constraint at the ideal edge, and each input constraint is
+  measured again with the derates (`flow/scripts/view_constraints.tcl`),
+  since `write_timing_model` times the paths from the inputs without them.
+  Built against these views, the top of run `channelizer_route_8` drives 41
+  of the 540 transitions above the table, by up to 0.142 ns: the
+  configuration bus, `scan_mode` and one bin input, through buffers that the
+  top's repair placed. Each build against new views moves these again, since
+  the top's flow holds them only to its own slew limit, so a wider table
+  would not close the loop; the top's flow has to hold each partition input
+  to the table's transition (not built). On the ten worst paths through the
+  partition inputs at each corner the views stay pessimistic for setup
+  (-0.319 to -0.057 ns) and are up to 0.027 ns optimistic for hold at the
+  slow corners, where those paths have over 1 ns of slack (`make view-gap`).
+- The views give each clock-to-output arc one delay, the late one without the
+  5% derate. Through the partition's outputs the top's sign-off is therefore
+  optimistic by up to 0.133 ns for setup at the aged slow corner and
+  0.014 ns for hold at the fast corners (`make view-gap`, run
+  `channelizer_route_8`); flat timing, with the derates on both sides, meets
+  those paths by +0.259 ns and +0.329 ns. The top's hand-off views have the
+  same limit (see `doc/integration.rst`).
+- `make antenna-strict` finds one gate inside `u_group1`, 10.7 um from its
+  west edge among its `bin_data` and `bin_index` pins, whose net, drawn by
+  the top up to the partition's Metal3 pin, reaches 243.6 times the gate's
+  area by Metal3 when a diffusion that only a higher metal joins is given no
+  credit. The kit's own deck, sign-off's antenna check and the flow's pass
+  it; run `channelizer_route_6`, with the same partition, had no such marker.
+  Which net it is was not traced; the fix is an ECO diode on
+  the net at the lowest metal and a new sign-off of the top.
+- Sign-off's maximum-RC corner reads the scan input paths into the
+  partitions about 0.1 to 0.15 ns worse than the flow's own extraction (flow
+  +0.33 ns, sign-off +0.217 ns on run `channelizer_route_8`; run
+  `channelizer_route_7` missed such a path by 0.004 ns with a flow margin of
+  0.05 ns). The top's flow now repairs setup 0.20 ns inside the limit. The
+  scan inputs are timed in mode `func` against the scan data inputs of the
+  partition's first flops, with `scan_en` held low.
 - A partition's finish stage that runs again writes its GDS again with new
   date stamps (1,548 bytes in run `channelizer_route_7`), and the top's
   sign-off then no longer trusts the partition's report, which holds the
   earlier file's hash: the partition must be signed off again whenever its
   GDS is written, even from the same database.
-- The views still give one clock-to-output delay, the late one, so hold
-  through the partition's outputs is up to 0.041 ns optimistic in them at
-  the typical and fast corners on the layouts of run `channelizer_route_6`
-  (flat timing, which covers it, met the worst such path by +0.328 ns). The
-  top's hand-off views have the same limit (see `doc/integration.rst`).
 - `make flat-timing-test` missed its slow-input case on the layouts of run
   `channelizer_route_5`: 1e6 ohms on the partition's `bin_valid` added
   3.87 ns, and the path still met by 1.997 ns at the fast corner, so the
@@ -188,7 +198,8 @@ cell count. Weaknesses and checks left out:
   they draw too close. On the top of run `channelizer_route_7` it needed the
   stretches of earlier rounds kept blocked to clear one net in two rounds;
   blocking both sides of the trunk made the router move the trunk itself
-  (see that run's record).
+  (see that run's record). On the top of run `channelizer_route_8` it
+  routed one net again in its first round and was clear in its second.
 - `trunk_guard.tcl` walks a wire's path shapes in three procedures
   (signature, metal boxes, widths); folding them into one would change a
   hashed flow input and make the built databases stale against the commit,
@@ -212,7 +223,9 @@ cell count. Weaknesses and checks left out:
   stack. `flow/scripts/grid_resistance.tcl` now gives the analysis the
   LEF's values at both levels; on the same databases it reads 12.9 mV and
   15.0 mV at the top (1.07% and 1.25%) and 6.35 mV and 7.18 mV in the
-  partition (0.53% and 0.60%). The estimate still rests on default activity.
+  partition (0.53% and 0.60%); the top of run `channelizer_route_8` reads
+  11.2 mV and 13.4 mV (0.93% and 1.12%) in the flow. The estimate still
+  rests on default activity.
 - The design is about twice the requirements' cell estimate, so the partition
   and the die are larger than the plan's. The outline review (O1 in
   `doc/design_review.rst`) finds that a partition about 1,950 um wide would
@@ -317,8 +330,10 @@ faulty constraint file), holds it to the floorplan and scan targets with
 netlist. A whole CI run took 23 minutes on clean clones at commits
 294538a and eee1f9b (`.ci/run` with an empty HOME and no other environment
 but `PATH`, held to eight cores), 26 minutes at commit f9b96c3, 33 minutes
-at commit 077281c held to three cores beside a sign-off run, and 30 minutes
-at commits 5b70b05 and 9168221 held to four cores beside a flow run.
+at commit 077281c held to three cores beside a sign-off run, 30 minutes
+at commits 5b70b05 and 9168221 held to four cores beside a flow run, and
+32 minutes at commit 9707fb3, the release run's commit, held to four cores
+beside that run's partition flow.
 
 `make signoff` builds both levels to GDS through their ECO, runs the whole
 `signoff run` of the partition beside the top's build and then that of the
