@@ -5,9 +5,9 @@ Release 1.0 is the channelizer as chip integration receives it: both levels
 built from the RTL of commit 063068c to GDS and signed off in run
 ``channelizer_route_8``, a whole ``make signoff`` from a clean checkout of commit
 9707fb3, and handed over by ``make handover`` from the same build. The
-release commit, tagged ``v1.0`` and named in the README, adds this page; it
-changes only records and documents against the run's commit, so no flow
-input or check differs between the two.
+release commit is tagged ``v1.0`` and named in the README; it changes only
+records, documents and the text of the hand-over note's generator against
+the run's commit, so no flow input or check differs between the two.
 
 Signed off
 ----------
@@ -181,11 +181,13 @@ other cores beside the first 33 minutes):
    * - ``own-checks`` (flat timing two sessions at a time; the edited antenna
        deck on one thread, about 73 minutes alone)
      - 1 to 2
-     - @@OWNTIME
+     - 24 minutes to the end of ``kit-sram-offgrid``; the antenna deck,
+       started at 23:27, was still running when this page was written
    * - ``make handover HANDOVER_JOBS=6`` and ``make handover-replay
        HANDOVER_JOBS=8``
      - 6 and 8
-     - 12 minutes
+     - 12 minutes at the run's commit, 13 minutes again from a clean
+       checkout of commit 2b80bd4
 
 ``make signoff`` reached the end of the top's sign-off after 4 hours 16
 minutes. The hand-over was made on the same build once flat timing and grid

@@ -354,5 +354,9 @@ net), and each view's 754 input constraints were measured again with the
 derates, by up to +0.304 ns (``scan_in[28]`` setup, aged slow). The full
 replay table is in the integration notes. The note that
 ``scripts/handover_note.py`` wrote is committed beside this record as
-``channelizer_route_8_note.md``, from the hand-over made again from the
-release commit on this build.
+``channelizer_route_8_note.md``, from the hand-over made again from a clean
+checkout of commit 2b80bd4 on this build: 13 minutes with the replay, 36
+files, the same replay figures (worst gap 0.4 ps). The release commit
+differs from 2b80bd4 only in records and documents that the hand-over does
+not read. The note names its build as ``v1.0``, the tag that stood on
+2b80bd4 while it was written.

@@ -22,15 +22,26 @@ and weighting logic between them.
 
 ## Status
 
-**Release 1.0** is the commit tagged `v1.0`, which adds `doc/release.rst`: both levels built from
+**Release 1.0** is the commit tagged `v1.0`: both levels built from
 the RTL (commit 063068c, the RTL freeze, see below) to GDS and signed off in
 run `channelizer_route_8`, a whole `make signoff` from a clean clone of
 commit 9707fb3 with an empty `build/`, and handed over by `make handover`
 from the same build. The release commit changes only records and documents
-against commit 9707fb3, so no flow input or check differs. `doc/release.rst`
+and the hand-over note's generator text against commit 9707fb3, so no flow
+input or check differs. `doc/release.rst`
 gives what is signed off, what is open, how to rebuild it and what follows.
 The figures below come from run `channelizer_route_8` unless a row names
-another run.
+another run. The release's `make signoff` is that run itself: it reached
+the end of the top's sign-off in 4 hours 16 minutes on 15 cores, and the own
+checks followed. `make handover` and `make handover-replay`, run again from
+a clean checkout of commit 2b80bd4 on that run's build, took 13 minutes
+(six and eight jobs) and gave the same figures; its note is
+`runs/channelizer_route_8_note.md`. Commit 2b80bd4 differs from the release
+commit only in the README, the release page and the run records, none of
+which the hand-over reads, so the hand-over is that of the release.
+`.ci/run` on a clean clone of commit 2b80bd4, with an empty HOME and no
+environment but `PATH`, held to four cores, was still running when the
+release was committed.
 
 **Both levels end SIGNOFF PASS.** Two of the project's own checks fail on
 this run, so `make signoff` itself ends FAIL; both stay open in
