@@ -22,7 +22,7 @@ and weighting logic between them.
 
 ## Status
 
-**Release 1.0** is the commit tagged `v1.0`: both levels built from
+**Release 1.0** is commit dc13120 (tag `v1.0`): both levels built from
 the RTL (commit 063068c, the RTL freeze, see below) to GDS and signed off in
 run `channelizer_route_8`, a whole `make signoff` from a clean clone of
 commit 9707fb3 with an empty `build/`, and handed over by `make handover`
@@ -39,9 +39,9 @@ a clean checkout of commit 2b80bd4 on that run's build, took 13 minutes
 `runs/channelizer_route_8_note.md`. Commit 2b80bd4 differs from the release
 commit only in the README, the release page and the run records, none of
 which the hand-over reads, so the hand-over is that of the release.
-`.ci/run` on a clean clone of commit 2b80bd4, with an empty HOME and no
-environment but `PATH`, held to four cores, was still running when the
-release was committed.
+`.ci/run` on a clean clone of commit 2b80bd4, whose code equals the
+release's, with an empty HOME and no environment but `PATH`, held to four
+cores beside the hand-over, passed in 30 minutes.
 
 **Both levels end SIGNOFF PASS.** Two of the project's own checks fail on
 this run, so `make signoff` itself ends FAIL; both stay open in
