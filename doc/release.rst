@@ -181,8 +181,7 @@ other cores beside the first 33 minutes):
    * - ``own-checks`` (flat timing two sessions at a time; the edited antenna
        deck on one thread, about 73 minutes alone)
      - 1 to 2
-     - 24 minutes to the end of ``kit-sram-offgrid``; the antenna deck,
-       started at 23:27, was still running when this page was written
+     - 95 minutes, 71 of them the antenna deck
    * - ``make handover HANDOVER_JOBS=6`` and ``make handover-replay
        HANDOVER_JOBS=8``
      - 6 and 8
@@ -190,6 +189,7 @@ other cores beside the first 33 minutes):
        checkout of commit 2b80bd4
 
 ``make signoff`` reached the end of the top's sign-off after 4 hours 16
+minutes and ended, at FAIL from the two own checks above, after 6 hours 7
 minutes. The hand-over was made on the same build once flat timing and grid
 current density had ended, beside the last own check.
 

@@ -32,8 +32,8 @@ input or check differs. `doc/release.rst`
 gives what is signed off, what is open, how to rebuild it and what follows.
 The figures below come from run `channelizer_route_8` unless a row names
 another run. The release's `make signoff` is that run itself: it reached
-the end of the top's sign-off in 4 hours 16 minutes on 15 cores, and the own
-checks followed. `make handover` and `make handover-replay`, run again from
+the end of the top's sign-off in 4 hours 16 minutes on 15 cores and ended
+after 6 hours 7 minutes, at FAIL from the two own checks below. `make handover` and `make handover-replay`, run again from
 a clean checkout of commit 2b80bd4 on that run's build, took 13 minutes
 (six and eight jobs) and gave the same figures; its note is
 `runs/channelizer_route_8_note.md`. Commit 2b80bd4 differs from the release
