@@ -211,7 +211,8 @@ The partitions' scan inputs drive long nets inside the block, hence their
 slow transitions. Taking the early side at the ideal transition keeps the
 views safe for an input that you drive more sharply than ``sg13g2_buf_4``
 does. In a trial on run ``channelizer_route_6``, at
-``slow_1p08V_125C_aged`` it made the hold constraints 15 to 141 ps larger and the setup constraints 24 to 99 ps larger than at the
+``slow_1p08V_125C_aged`` it made the hold constraints 15 to 141 ps larger
+and the setup constraints 24 to 99 ps larger than at the
 driver's own transition (4 to 31 ps and 7 to 24 ps at ``fast_1p32V_m40C``).
 
 Every setup and hold constraint at the block's inputs includes the SDC's 5%
@@ -226,7 +227,8 @@ delay. The view is refused, and ``make handover`` fails, unless the search
 finds exactly the constraints that the view holds, each captured at the first
 rising edge of its clock after the launch. On run ``channelizer_route_8``
 this rewrote all 754 values at each corner. The largest change a corner, in
-each case a setup constraint of a partition's scan input, was:
+each case the setup constraint of a scan input that feeds a partition's
+chain, was:
 
 .. list-table::
    :header-rows: 1

@@ -368,4 +368,6 @@ checkout of commit 2b80bd4 on this build: 13 minutes with the replay, 36
 files, the same replay figures (worst gap 0.4 ps). The release commit
 differs from 2b80bd4 only in records and documents that the hand-over does
 not read. The note names its build as ``v1.0``, the tag that stood on
-2b80bd4 while it was written.
+2b80bd4 while it was written. After the release, the generator's paragraph on the views
+also names the setup side of the clock-to-output arcs (short of the derated
+late delay); the committed note keeps the text that was handed over.

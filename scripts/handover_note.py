@@ -181,7 +181,8 @@ def note(args, corners):
         "driver gives on the input's own net (channelizer_CORNER_transitions.csv) and its hold constraint at the "
         "ideal edge, and every input constraint is measured again with the 5% derates, so a view holds for any "
         "input transition up to that file's value. Each clock-to-output arc is the late delay without the "
-        "derate, so a hold check through an output is optimistic (the integration notes give the figures). "
+        "derate, so a check through an output is optimistic for hold and falls short of the derated late delay "
+        "for setup (the integration notes give the figures). "
         "The partition's views in channel_group/lib/ are those that the block's sign-off read.",
     ]
     text = "\n".join(lines) + "\n"
