@@ -3,20 +3,26 @@
 set -euo pipefail
 
 stamp=$1
-config=$2
+configs=$2
 first=$3
 last=$4
 shift 4
+if [ -z "$configs" ]; then
+  echo "content_stamp: no config file for $(basename "$stamp")" >&2
+  exit 2
+fi
 
-# Hash the inputs and the stage's part of the level's config.mk
+# Hash the inputs and the stage's part of the level's config files
+# An outline's own file includes config.mk and is cut at the same headings
+# after it.
 mkdir -p "$(dirname "$stamp")"
 {
   if [ $# -gt 0 ]; then sha256sum "$@"; fi
   awk -v first="$first" -v last="$last" '
-    BEGIN { on = (first == "") }
+    FNR == 1 { on = (first == "") }
     first != "" && $0 == "# " first { on = 1 }
     last != "" && $0 == "# " last { on = 0 }
-    on' "$config"
+    on' $configs
 } > "$stamp.new"
 
 # Replace the stamp only when the content differs
