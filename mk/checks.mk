@@ -1,12 +1,14 @@
 # Project's own sign-off checks
 
-CHECKS_OUT = $(BUILD)/checks
+CHECKS_OUT = $(OUTLINE_BUILD)/checks
 # One case of a fault test: spec, log, command and an optional condition
 EXPECT_CASE = $(ROOT)/tests/expect_case.sh
 CHECKS_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2
 CHECKS_MODES = func shift
 CHECKS_CORNERS := $(shell python3 -c 'import sys, tomllib; print(" ".join(corner["name"] for corner in tomllib.load(open(sys.argv[1], "rb"))["corner"]))' $(ROOT)/signoff/channel_group.limits.toml)
 SIGNOFF_OUT ?= $(BUILD)/signoff
+# A level's sign-off run folder, named as its configuration names the outline
+signoff_dir = $(SIGNOFF_OUT)/$(1)-$(DIE_OUTLINE)
 
 # Flat timing sources
 # FLAT_SOURCE=signoff reads each level's sign-off run folder under SIGNOFF_OUT.
@@ -22,8 +24,8 @@ ifeq ($(FLAT_SOURCE),flow)
 flat_netlist = $(CHECKS_RESULTS)/$(1)/eco/6_final.v
 flat_spef = $(CHECKS_RESULTS)/$(1)/eco/6_final.spef
 else
-flat_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
-flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+flat_netlist = $(call signoff_dir,$(1))/layout/final.v
+flat_spef = $(call signoff_dir,$(1))/parasitics/$(2).spef
 endif
 
 # One session: mode, corner, log, summary row, and optionally another partition SPEF
@@ -116,7 +118,7 @@ flat-timing-test:
 # The widths come from the database that the sign-off run solved the grid on.
 DENSITY_OUT = $(CHECKS_OUT)/current_density
 DENSITY_NETS = VDD VSS
-density_run = python3 $(ROOT)/scripts/current_density.py --ir $(1) --odb $(SIGNOFF_OUT)/$(2)/layout/final.odb \
+density_run = python3 $(ROOT)/scripts/current_density.py --ir $(1) --odb $(call signoff_dir,$(2))/layout/final.odb \
 	--limits $(BUILD)/longlife/current_density.csv --nets $(or $(4),$(DENSITY_NETS)) --work $(3)
 
 current-density:
@@ -124,7 +126,7 @@ current-density:
 	@set -o pipefail; status=0; \
 	for level in $(FLOW_LEVELS); do \
 	  echo "current_density: $$level"; \
-	  $(call density_run,$(SIGNOFF_OUT)/$$level/ir,$$level,$(DENSITY_OUT)/$$level) | tee $(DENSITY_OUT)/$$level.log || status=1; \
+	  $(call density_run,$(call signoff_dir,$$level)/ir,$$level,$(DENSITY_OUT)/$$level) | tee $(DENSITY_OUT)/$$level.log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "current-density: FAIL"; exit 1; fi; \
 	echo "current-density: PASS"
@@ -139,7 +141,7 @@ current-density-test:
 	@mkdir -p $(DENSITY_TEST_OUT)
 	@cd $(ROOT) && failures=0; \
 	echo "current_density_test: $(DENSITY_TEST_LEVEL) as built"; \
-	$(call density_run,$(SIGNOFF_OUT)/$(DENSITY_TEST_LEVEL)/ir,$(DENSITY_TEST_LEVEL),$(DENSITY_TEST_OUT)/built) > $(DENSITY_TEST_OUT)/built.log; \
+	$(call density_run,$(call signoff_dir,$(DENSITY_TEST_LEVEL))/ir,$(DENSITY_TEST_LEVEL),$(DENSITY_TEST_OUT)/built) > $(DENSITY_TEST_OUT)/built.log; \
 	built=$$?; \
 	ratio=$$(sed -n 's/^current_density: worst grid ratio //p' $(DENSITY_TEST_OUT)/built.log); \
 	echo "  exit $$built, worst grid ratio $${ratio:-none}"; \
@@ -147,7 +149,7 @@ current-density-test:
 	  echo "  wrong: the built grid could not be judged"; cat $(DENSITY_TEST_OUT)/built.log; exit 1; \
 	fi; \
 	factor=$$(awk -v r="$$ratio" 'BEGIN { printf "%.6f", 1.5 / r }'); \
-	python3 tests/cases/current_density/scale_currents.py $(SIGNOFF_OUT)/$(DENSITY_TEST_LEVEL)/ir \
+	python3 tests/cases/current_density/scale_currents.py $(call signoff_dir,$(DENSITY_TEST_LEVEL))/ir \
 	  $(DENSITY_TEST_OUT)/raised_ir --factor $$factor || exit 1; \
 	$(call density_run,$(DENSITY_TEST_OUT)/raised_ir,$(DENSITY_TEST_LEVEL),$(DENSITY_TEST_OUT)/raised) > $(DENSITY_TEST_OUT)/raised.log; \
 	raised=$$?; \
@@ -172,9 +174,9 @@ current-density-test:
 check-floorplan-final:
 	@status=0; \
 	for level in $(FLOW_LEVELS); do \
-	  layer=$$($(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$$level/config.mk print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p'); \
-	  CHECK_LEVEL=$$level CHECK_DB=$(CHECKS_RESULTS)/$$level/eco/6_final.odb CHECK_MAX_ROUTING_LAYER=$$layer \
-	    openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl || status=1; \
+	  layer=$$($(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$$level/$(OUTLINE_CONFIG) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p'); \
+	  CHECK_LEVEL=$$level CHECK_OUTLINE=$(DIE_OUTLINE) CHECK_DB=$(CHECKS_RESULTS)/$$level/eco/6_final.odb \
+	    CHECK_MAX_ROUTING_LAYER=$$layer openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -263,8 +265,8 @@ antenna-strict-test: antenna-deck
 # Partition input transitions against the views
 # Each corner's transitions at the partition inputs in the flat design must
 # lie within those at which the partition's views were written.
+# The outline's file names the table.
 TRANSITIONS_OUT = $(CHECKS_OUT)/view_transitions
-TRANSITIONS_TABLE = $(ROOT)/flow/constraints/channel_group_transitions.tcl
 TRANSITIONS_FILES = $(foreach corner,$(CHECKS_CORNERS),$(TRANSITIONS_OUT)/$(corner).txt)
 
 $(TRANSITIONS_OUT)/%.txt:

@@ -1,8 +1,8 @@
 # Continuous integration
 
-CI_OUT = $(BUILD)/ci
+CI_OUT = $(OUTLINE_BUILD)/ci
 CI_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/channel_group/base
-CI_GATE = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/channel_group/config.mk \
+CI_GATE = $(FLOW_MAKE) DESIGN_CONFIG=$(call level_config,channel_group) \
 	RUN_SCRIPT=$(ROOT)/flow/scripts/ci_checks.tcl CHECK_STAGE=3_3_place_gp
 
 # Check the placed partition against its constraints
@@ -36,7 +36,7 @@ ci-gate-one:
 # Floorplan and scan targets on the placed partition
 # The top is not placed in CI, so its outline and keep-out are checked by
 # make check-floorplan-test on a full build only.
-CI_FLOORPLAN = CHECK_LEVEL=channel_group CHECK_MAX_ROUTING_LAYER=Metal5 openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl
+CI_FLOORPLAN = CHECK_LEVEL=channel_group CHECK_OUTLINE=$(DIE_OUTLINE) CHECK_MAX_ROUTING_LAYER=Metal5 openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl
 
 ci-floorplan: place-channel_group
 	@mkdir -p $(CI_OUT)
@@ -50,13 +50,13 @@ ci-floorplan: place-channel_group
 
 # Sign-off groups that need only the sources
 ci-function:
-	cd $(ROOT) && signoff run signoff/channel_group.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff_channel_group
-	cd $(ROOT) && signoff run signoff/channelizer.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff_channelizer
+	cd $(ROOT) && signoff run signoff/channel_group.toml -D outline=$(DIE_OUTLINE) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff_channel_group
+	cd $(ROOT) && signoff run signoff/channelizer.toml -D outline=$(DIE_OUTLINE) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff_channelizer
 
 # Early constraint checks on every level
 ci-early: place-channel_group synth-channelizer
-	cd $(ROOT) && signoff run signoff/channel_group.toml --early $(CI_RESULTS)/3_place.odb -j $(NUM_THREADS) --out $(CI_OUT)/early_channel_group
-	cd $(ROOT) && signoff run signoff/channelizer.toml --early $(FLOW_WORK)/results/ihp-sg13g2/channelizer/base/1_2_yosys.v -j $(NUM_THREADS) --out $(CI_OUT)/early_channelizer
+	cd $(ROOT) && signoff run signoff/channel_group.toml -D outline=$(DIE_OUTLINE) --early $(CI_RESULTS)/3_place.odb -j $(NUM_THREADS) --out $(CI_OUT)/early_channel_group
+	cd $(ROOT) && signoff run signoff/channelizer.toml -D outline=$(DIE_OUTLINE) --early $(FLOW_WORK)/results/ihp-sg13g2/channelizer/base/1_2_yosys.v -j $(NUM_THREADS) --out $(CI_OUT)/early_channelizer
 
 ci: model-test cases longlife longlife-test handover-note-test view-transitions-test ci-function reset-x-rtl reset-x-test ci-gate ci-gate-faults ci-floorplan ci-early
 	@echo "ci: every step passed"

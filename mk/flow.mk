@@ -6,13 +6,16 @@
 FLOW_CORES ?= 8
 FLOW_CORES_channel_group ?= $(FLOW_CORES)
 FLOW_CORES_channelizer ?= 11
-FLOW_WORK = $(BUILD)/flow
+FLOW_WORK = $(OUTLINE_BUILD)/flow
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 # The flow's own make runs one step at a time, also under make -j
 FLOW_MAKE_BASE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK)
 FLOW_MAKE = $(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES)
+# A level's config for the outline, and the files that it reads in turn
+level_config = $(ROOT)/flow/$(1)/$(OUTLINE_CONFIG)
+level_configs = $(strip $(ROOT)/flow/$(1)/config.mk $(filter-out %/config.mk,$(call level_config,$(1))))
 # The flow's make for one level, with that level's threads and configuration
-level_flow = $(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk
+level_flow = $(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(call level_config,$(1))
 LONGLIFE_STAMP = $(BUILD)/longlife/stamp.json
 FLOW_LEVELS = channel_group channelizer
 ABSTRACT = $(FLOW_WORK)/abstract/channel_group
@@ -57,17 +60,18 @@ FLOOR_SCRIPTS = $(ROOT)/flow/scripts/make_tracks.tcl $(ROOT)/flow/scripts/fastro
 
 define level_rules
 $(FLOW_STAMPS)/$(1).synth.hash: FORCE $(LONGLIFE_STAMP) $(3)
-	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk "" Floorplan \
+	@$(STAMP) $$@ "$(call level_configs,$(1))" "" Floorplan \
 	  $(2) $(ROOT)/flow/constraints/$(1).sdc $(ROOT)/flow/constraints/$(1)_flow.sdc $(ROOT)/flow/common.mk $(LONGLIFE_STAMP) \
 	  $(if $(3),$(ABSTRACT)/channel_group.lef)
 
 $(FLOW_STAMPS)/$(1).floorplan.hash: FORCE
-	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Floorplan Placement \
+	@$(STAMP) $$@ "$(call level_configs,$(1))" Floorplan Placement \
 	  $(FLOOR_SCRIPTS) $($(1)_FLOOR_SCRIPTS) \
-	  $(wildcard $(addprefix $(ROOT)/flow/scripts/$(1)_,macros.tcl pdn.tcl pins.tcl outline.tcl registers.tcl tapcell.tcl))
+	  $(wildcard $(addprefix $(ROOT)/flow/scripts/$(1)_,macros.tcl pdn.tcl pins.tcl outline.tcl registers.tcl tapcell.tcl)) \
+	  $(OUTLINE_SCRIPTS_$(1))
 
 $(FLOW_STAMPS)/$(1).place.hash: FORCE $(3)
-	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Placement "Clock tree" $(ROOT)/flow/scripts/report_placed.tcl $(ROOT)/flow/scripts/scan_stitch.tcl \
+	@$(STAMP) $$@ "$(call level_configs,$(1))" Placement "Clock tree" $(ROOT)/flow/scripts/report_placed.tcl $(ROOT)/flow/scripts/scan_stitch.tcl \
 	  $(ROOT)/flow/scripts/scan_port_buffers.tcl \
 	  $(if $(3),$(ABSTRACT_LIBS))
 
@@ -87,19 +91,19 @@ $(FLOW_STAMPS)/$(1).place: $(FLOW_STAMPS)/$(1).floorplan $(FLOW_STAMPS)/$(1).pla
 	touch $$@
 
 $(FLOW_STAMPS)/$(1).cts.hash: FORCE
-	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk "Clock tree" Routing \
+	@$(STAMP) $$@ "$(call level_configs,$(1))" "Clock tree" Routing \
 	  $(ROOT)/flow/scripts/post_cts.tcl $(ROOT)/flow/constraints/$(1).sdc $(ROOT)/flow/constraints/$(1)_flow.sdc \
 	  $($(1)_CTS_SCRIPTS)
 
 $(FLOW_STAMPS)/$(1).route.hash: FORCE
-	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Routing Finish $(ROUTE_SCRIPTS) $($(1)_ROUTE_SCRIPTS)
+	@$(STAMP) $$@ "$(call level_configs,$(1))" Routing Finish $(ROUTE_SCRIPTS) $($(1)_ROUTE_SCRIPTS)
 
 $(FLOW_STAMPS)/$(1).finish.hash: FORCE $($(1)_FINISH_DEPS)
-	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk Finish ECO $(ROOT)/flow/scripts/final_reports.tcl $(ROOT)/flow/scripts/trunk_guard.tcl \
+	@$(STAMP) $$@ "$(call level_configs,$(1))" Finish ECO $(ROOT)/flow/scripts/final_reports.tcl $(ROOT)/flow/scripts/trunk_guard.tcl \
 	  $(ROOT)/flow/scripts/grid_resistance.tcl $($(1)_FINISH_INPUTS)
 
 $(FLOW_STAMPS)/$(1).eco.hash: FORCE
-	@$(STAMP) $$@ $(ROOT)/flow/$(1)/config.mk ECO "" $(ROOT)/flow/scripts/eco_hold.tcl $(ROOT)/flow/scripts/trunk_guard.tcl \
+	@$(STAMP) $$@ "$(call level_configs,$(1))" ECO "" $(ROOT)/flow/scripts/eco_hold.tcl $(ROOT)/flow/scripts/trunk_guard.tcl \
 	  $(ROOT)/flow/scripts/grid_resistance.tcl \
 	  $(ROOT)/flow/scripts/trunk_clearance.tcl \
 	  $(ROOT)/flow/scripts/scan_port_buffers.tcl $(ROOT)/flow/scripts/antenna_margin.tcl \
@@ -160,14 +164,14 @@ $(eval $(call level_rules,channelizer,$(CHANNELIZER_RTL),$(ABSTRACT)/stamp))
 # Each corner's Liberty is written in a session of its own, because with
 # several corners loaded every view gets the slow clock-to-output.
 # Each corner reads the capacitance of sign-off's RC corner for it.
-$(ABSTRACT)/stamp: $(FLOW_STAMPS)/channel_group.$(ABSTRACT_STAGE) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/flow/scripts/view_constraints.tcl \
+$(ABSTRACT)/stamp: $(FLOW_STAMPS)/channel_group.$(ABSTRACT_STAGE) $(VIEW_SCRIPT) $(ROOT)/flow/scripts/view_constraints.tcl \
                    $(ROOT)/flow/scripts/pin_antenna.tcl $(ROOT)/flow/scripts/scaled_spef.tcl $(ROOT)/signoff/channel_group.limits.toml \
-                   $(ROOT)/flow/constraints/channel_group.sdc $(ROOT)/flow/constraints/channel_group_transitions.tcl
+                   $(ROOT)/flow/constraints/channel_group.sdc $(TRANSITIONS_TABLE)
 	@mkdir -p $(ABSTRACT)
 	for corner in $(VIEW_CORNERS); do \
 	  rc=$$(python3 -c 'import sys, tomllib; print(next(corner["rc"] for corner in tomllib.load(open(sys.argv[1], "rb"))["corner"] if corner["name"] == sys.argv[2]))' \
 	       $(ROOT)/signoff/channel_group.limits.toml $$corner) || exit 1; \
-	  $(call level_flow,channel_group) RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
+	  $(call level_flow,channel_group) RUN_SCRIPT=$(VIEW_SCRIPT) \
 	    FLOW_VARIANT=$(ABSTRACT_VARIANT) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_RC=$$rc VIEW_SOURCE=$(ABSTRACT_SOURCE) \
 	    VIEW_DIR=$(ABSTRACT) run || exit 1; \
 	done
@@ -177,18 +181,19 @@ abstract-channel_group: $(ABSTRACT)/stamp
 
 # Floorplan and scan check
 # Each level's placed database is held to the targets with the top routing
-# layer that its own config.mk gives the flow.
+# layer that its own config gives the flow.
 check-floorplan: $(FLOW_STAMPS)/channel_group.place $(FLOW_STAMPS)/channelizer.place
 	@status=0; \
 	for level in $(FLOW_LEVELS); do \
-	  layer=$$($(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$$level/config.mk print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p'); \
-	  CHECK_LEVEL=$$level CHECK_DB=$(FLOW_WORK)/results/ihp-sg13g2/$$level/base/3_place.odb CHECK_MAX_ROUTING_LAYER=$$layer \
-	    openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl || status=1; \
+	  layer=$$($(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$$level/$(OUTLINE_CONFIG) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p'); \
+	  CHECK_LEVEL=$$level CHECK_OUTLINE=$(DIE_OUTLINE) CHECK_DB=$(FLOW_WORK)/results/ihp-sg13g2/$$level/base/3_place.odb \
+	    CHECK_MAX_ROUTING_LAYER=$$layer openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl || status=1; \
 	done; \
 	exit $$status
 
 check-floorplan-test:
-	cd $(ROOT) && tests/check_floorplan_fails.sh
+	cd $(ROOT) && CHECK_OUTLINE=$(DIE_OUTLINE) CHECK_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2 \
+	  CHECK_WORK=$(OUTLINE_BUILD)/check_floorplan_test tests/check_floorplan_fails.sh
 
 HELP_TARGETS += longlife longlife-test abstract-channel_group check-floorplan check-floorplan-test
 

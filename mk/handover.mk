@@ -1,17 +1,15 @@
 # Hand-over to chip integration
 # Collects both levels' GDS, abstract LEF, netlists, timing views, SPEF and
 # SDC, the long-life set-up script, the integration notes and the one-page
-# note of fresh and aged slack and grid current density into build/handover,
-# with a SHA-256 manifest. It reads the flow's final results and both
+# note of fresh and aged slack and grid current density into build/handover
+# (build/compact/handover for the compact outline), with a SHA-256 manifest. It reads the flow's final results and both
 # sign-off runs under SIGNOFF_OUT, and the project's own checks' flat timing
 # table and current-density logs: run it after make signoff.
-HANDOVER_OUT = $(BUILD)/handover
+HANDOVER_OUT = $(OUTLINE_BUILD)/handover
 HANDOVER_JOBS ?= 2
 HANDOVER_TIMEOUT ?= 3600
 HANDOVER_VIEWS = $(foreach corner,$(CHECKS_CORNERS),$(HANDOVER_OUT)/channelizer/lib/channelizer_$(corner).lib)
 HANDOVER_SDCS = $(foreach level,$(FLOW_LEVELS),$(foreach mode,$(CHECKS_MODES),$(HANDOVER_OUT)/$(level)/sdc/$(level)_$(mode).sdc))
-# The monitor keep-out in block coordinates, x0 y0 x1 y1 in um
-HANDOVER_KEEPOUT = 1356.86 1678.16 1506.86 1828.16
 
 # Extraction corner of each sign-off corner, as corner:rc
 corner_rc = $(shell python3 -c 'import sys, tomllib; print(" ".join(corner["name"] + ":" + corner["rc"] for corner in tomllib.load(open(sys.argv[1], "rb"))["corner"]))' $(ROOT)/signoff/$(1).limits.toml)
@@ -24,8 +22,8 @@ $(HANDOVER_OUT)/channelizer/lib/channelizer_%.lib:
 	@mkdir -p $(HANDOVER_OUT)/logs
 	@echo "top_views: $* started"
 	@cd $(ROOT) && FLAT_MODE=func FLAT_CORNER=$* FLAT_LIBERTY_DIR=$(BUILD)/longlife/lib \
-	  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/channelizer/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/channelizer/parasitics/$*.spef \
-	  FLAT_GROUP_NETLIST=$(SIGNOFF_OUT)/channel_group/layout/final.v FLAT_GROUP_SPEF=$(SIGNOFF_OUT)/channel_group/parasitics/$*.spef \
+	  FLAT_TOP_NETLIST=$(call signoff_dir,channelizer)/layout/final.v FLAT_TOP_SPEF=$(call signoff_dir,channelizer)/parasitics/$*.spef \
+	  FLAT_GROUP_NETLIST=$(call signoff_dir,channel_group)/layout/final.v FLAT_GROUP_SPEF=$(call signoff_dir,channel_group)/parasitics/$*.spef \
 	  VIEW_DIR=$(HANDOVER_OUT)/channelizer/lib timeout $(HANDOVER_TIMEOUT) sta -threads 1 -no_init -no_splash -exit \
 	  $(ROOT)/scripts/top_views.tcl > $(HANDOVER_OUT)/logs/top_views_$*.log 2>&1 || \
 	  { tail -5 $(HANDOVER_OUT)/logs/top_views_$*.log; echo "top_views: $* failed"; exit 1; }
@@ -37,8 +35,8 @@ define handover_sdc_rule
 $(HANDOVER_OUT)/$(1)/sdc/$(1)_$(2).sdc:
 	@mkdir -p $(HANDOVER_OUT)/logs $$(@D)
 	@echo "handover_sdc: $(1) $(2) started"
-	@cd $(ROOT) && SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNERS='$(CHECKS_CORNERS)' SDC_DB=$(SIGNOFF_OUT)/$(1)/layout/final.odb \
-	  SDC_SPEF_DIR=$(SIGNOFF_OUT)/$(1)/parasitics SDC_LIBERTY_DIR=$(BUILD)/longlife/lib SDC_VIEW_DIR=$(ABSTRACT) SDC_OUT=$$@ \
+	@cd $(ROOT) && SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNERS='$(CHECKS_CORNERS)' SDC_DB=$(call signoff_dir,$(1))/layout/final.odb \
+	  SDC_SPEF_DIR=$(call signoff_dir,$(1))/parasitics SDC_LIBERTY_DIR=$(BUILD)/longlife/lib SDC_VIEW_DIR=$(ABSTRACT) SDC_OUT=$$@ \
 	  timeout $(HANDOVER_TIMEOUT) openroad -threads 1 -no_init -no_splash -exit $(ROOT)/scripts/handover_sdc.tcl \
 	  > $(HANDOVER_OUT)/logs/handover_sdc_$(1)_$(2).log 2>&1 || \
 	  { tail -5 $(HANDOVER_OUT)/logs/handover_sdc_$(1)_$(2).log; echo "handover_sdc: $(1) $(2) failed"; exit 1; }
@@ -57,8 +55,8 @@ define handover_spef
 	    corner=$${pair%%:*}; \
 	    if [ "$${pair#*:}" != "$$rc" ]; then continue; fi; \
 	    if [ -z "$$first" ]; then \
-	      first=$$corner; cp $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef $(HANDOVER_OUT)/$(1)/spef/$(1)_rc_$$rc.spef || exit 1; \
-	    elif ! cmp -s $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef $(HANDOVER_OUT)/$(1)/spef/$(1)_rc_$$rc.spef; then \
+	      first=$$corner; cp $(call signoff_dir,$(1))/parasitics/$$corner.spef $(HANDOVER_OUT)/$(1)/spef/$(1)_rc_$$rc.spef || exit 1; \
+	    elif ! cmp -s $(call signoff_dir,$(1))/parasitics/$$corner.spef $(HANDOVER_OUT)/$(1)/spef/$(1)_rc_$$rc.spef; then \
 	      echo "handover: $(1) SPEF of $$corner differs from that of $$first, both rc $$rc"; exit 1; \
 	    fi; \
 	  done; \
@@ -87,16 +85,16 @@ handover:
 	$(call handover_spef,channel_group)
 	$(call handover_spef,channelizer)
 	cp $(CHECKS_RESULTS)/channelizer/eco/6_final.gds $(HANDOVER_OUT)/channelizer/channelizer.gds
-	cp $(SIGNOFF_OUT)/channelizer/layout/final.v $(HANDOVER_OUT)/channelizer/channelizer.v
-	cp $(SIGNOFF_OUT)/channelizer/layout/final.pg.v $(HANDOVER_OUT)/channelizer/channelizer.pg.v
+	cp $(call signoff_dir,channelizer)/layout/final.v $(HANDOVER_OUT)/channelizer/channelizer.v
+	cp $(call signoff_dir,channelizer)/layout/final.pg.v $(HANDOVER_OUT)/channelizer/channelizer.pg.v
 	cp $(CHECKS_RESULTS)/channel_group/eco/6_final.gds $(HANDOVER_OUT)/channel_group/channel_group.gds
 	cp $(ABSTRACT)/channel_group.lef $(HANDOVER_OUT)/channel_group/channel_group.lef
 	cp $(ABSTRACT_LIBS) $(HANDOVER_OUT)/channel_group/lib/
-	cp $(SIGNOFF_OUT)/channel_group/layout/final.v $(HANDOVER_OUT)/channel_group/channel_group.v
-	cp $(SIGNOFF_OUT)/channel_group/layout/final.pg.v $(HANDOVER_OUT)/channel_group/channel_group.pg.v
+	cp $(call signoff_dir,channel_group)/layout/final.v $(HANDOVER_OUT)/channel_group/channel_group.v
+	cp $(call signoff_dir,channel_group)/layout/final.pg.v $(HANDOVER_OUT)/channel_group/channel_group.pg.v
 	cp $(ROOT)/scripts/longlife.py $(HANDOVER_OUT)/longlife/longlife.py
-	cp $(ROOT)/doc/integration.rst $(HANDOVER_OUT)/integration.rst
-	@cd $(ROOT) && python3 scripts/handover_note.py $(call handover_note_inputs,$(SIGNOFF_OUT)/channel_group/report.json,$(SIGNOFF_OUT)/channelizer/report.json,$(CHECKS_OUT)/flat_timing.txt,$(DENSITY_OUT)/channel_group.log,$(DENSITY_OUT)/channelizer.log) \
+	cp $(INTEGRATION_NOTES) $(HANDOVER_OUT)/integration.rst
+	@cd $(ROOT) && python3 scripts/handover_note.py $(call handover_note_inputs,$(call signoff_dir,channel_group)/report.json,$(call signoff_dir,channelizer)/report.json,$(CHECKS_OUT)/flat_timing.txt,$(DENSITY_OUT)/channel_group.log,$(DENSITY_OUT)/channelizer.log) \
 	  --commit $$(git rev-parse --short=7 HEAD)$$(git diff --quiet HEAD -- || echo -dirty) --out $(HANDOVER_OUT)/NOTE.md
 	@named=$$(grep -l -I -r -e '/opt/' -e '/work/' -e '/var/' --exclude-dir=logs $(HANDOVER_OUT)); \
 	if [ -n "$$named" ]; then echo "handover: these files name a path outside the hand-over: $$named"; exit 1; fi
@@ -141,7 +139,7 @@ replay_run = REPLAY_LEVEL=$(1) REPLAY_MODE=$(2) REPLAY_CORNER=$(3) REPLAY_LIBERT
 	REPLAY_VIEW_DIR=$(4)/channel_group/lib REPLAY_NETLIST=$(4)/$(1)/$(1).v \
 	REPLAY_SPEF=$(or $(6),$(4)/$(1)/spef/$(1)_rc_$(call rc_of,$(1),$(3)).spef) REPLAY_SDC=$(or $(7),$(4)/$(1)/sdc/$(1)_$(2).sdc) \
 	timeout $(HANDOVER_TIMEOUT) sta -threads 1 -no_init -no_splash -exit $(ROOT)/scripts/handover_replay.tcl > $(5) 2>&1
-replay_judge = python3 $(ROOT)/scripts/handover_replay.py --signoff $(SIGNOFF_OUT) --logs $(1) --levels '$(2)' \
+replay_judge = python3 $(ROOT)/scripts/handover_replay.py --signoff $(SIGNOFF_OUT) --suffix=-$(DIE_OUTLINE) --logs $(1) --levels '$(2)' \
 	--modes '$(3)' --corners '$(4)' --tolerance $(HANDOVER_REPLAY_TOLERANCE) $(5)
 
 # The handed long-life script derives the Liberty, from the kit alone
@@ -194,10 +192,11 @@ handover-replay-test:
 	echo "handover-replay-test: PASS"
 
 # Show that the keep-out check finds what lies inside a box over the logic
+# The box is the keep-out moved 300 um south.
 handover-keepout-test:
 	@mkdir -p $(CHECKS_OUT)/handover_keepout_test
 	@$(EXPECT_CASE) logic:1:FAIL.keepout_shapes $(CHECKS_OUT)/handover_keepout_test/logic.log \
-	  "KEEPOUT_DB=$(CHECKS_RESULTS)/channelizer/eco/6_final.odb KEEPOUT_BOX='$(word 1,$(HANDOVER_KEEPOUT)) 1378.16 $(word 3,$(HANDOVER_KEEPOUT)) 1528.16' \
+	  "KEEPOUT_DB=$(CHECKS_RESULTS)/channelizer/eco/6_final.odb KEEPOUT_BOX='$(HANDOVER_KEEPOUT_TEST)' \
 	  openroad -exit -no_init -no_splash -threads 1 $(ROOT)/scripts/keepout_contents.tcl" \
 	  || { echo "handover-keepout-test: FAIL"; exit 1; }
 	@echo "handover-keepout-test: PASS"

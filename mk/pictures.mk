@@ -1,5 +1,5 @@
 # Layout pictures of both levels' final databases, for the run records
-PICTURES_OUT = $(BUILD)/pictures
+PICTURES_OUT = $(OUTLINE_BUILD)/pictures
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)

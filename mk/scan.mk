@@ -1,6 +1,6 @@
 # Scan shift and four-state reset simulation
 
-SCAN_WORK = $(BUILD)/scan_work
+SCAN_WORK = $(OUTLINE_BUILD)/scan_work
 SCAN_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2
 
 # Each level's final database (after its ECO where it has one), else its

@@ -21,10 +21,10 @@ SIGNOFF_FLAGS ?=
 # run; thirteen for the top's sign-off run and one for the antenna deck) each
 # side-by-side step uses at most fifteen.
 signoff-channel_group: eco-channel_group
-	cd $(ROOT) && signoff run signoff/channel_group.toml -j $(SIGNOFF_JOBS_channel_group) $(SIGNOFF_FLAGS)
+	cd $(ROOT) && signoff run signoff/channel_group.toml -D outline=$(DIE_OUTLINE) -j $(SIGNOFF_JOBS_channel_group) $(SIGNOFF_FLAGS)
 
 signoff-channelizer: eco-channelizer
-	cd $(ROOT) && signoff run signoff/channelizer.toml -j $(SIGNOFF_JOBS_channelizer) $(SIGNOFF_FLAGS)
+	cd $(ROOT) && signoff run signoff/channelizer.toml -D outline=$(DIE_OUTLINE) -j $(SIGNOFF_JOBS_channelizer) $(SIGNOFF_FLAGS)
 
 # Run the antenna deck only once the top's ECO is built, since a build
 # that failed before is made again beside it and the deck would read the

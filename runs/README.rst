@@ -7,7 +7,9 @@ uncertainty, on placed estimates (no extracted parasitics) unless a record
 says otherwise. Routed runs give the flow's own extracted figures, and the
 sign-off figures are in the README. ``signoff.csv`` holds each level's main
 sign-off figures, written by ``signoff run ... --record``, and the sign-off
-check ``record`` holds later runs to them. Hold before the clock tree is taken with ideal clocks and is
+check ``record`` holds later runs to them. Its rows are named by the
+configuration and outline (``channelizer-release``, ``channelizer-compact``), so
+each outline is held to its own runs. Hold before the clock tree is taken with ideal clocks and is
 not yet a figure to close on. Area is that of cells and SRAMs.
 
 .. list-table::

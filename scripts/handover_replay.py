@@ -76,6 +76,7 @@ def view_hashes(views, report, corners):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", type=Path, required=True, help="folder of both levels' sign-off runs")
+    parser.add_argument("--suffix", default="", help="ending of each level's run folder, such as -compact")
     parser.add_argument("--logs", type=Path, required=True, help="folder of the replay logs")
     parser.add_argument("--levels", required=True)
     parser.add_argument("--modes", required=True)
@@ -89,7 +90,7 @@ def main():
     try:
         reports = {}
         for level in arguments.levels.split():
-            path = arguments.signoff / level / "report.json"
+            path = arguments.signoff / f"{level}{arguments.suffix}" / "report.json"
             if not path.is_file():
                 raise Refused(f"{path}: no sign-off report")
             reports[level] = json.loads(path.read_text())
@@ -104,7 +105,7 @@ def main():
                     failures.extend(f"{log.name}: {line}" for line in failed)
                     for check in ("setup", "hold"):
                         signoff = signoff_figure(reports[level], level, mode, corner, check)
-                        report = arguments.signoff / level / "timing" / mode / corner / f"{check}.rpt"
+                        report = arguments.signoff / f"{level}{arguments.suffix}" / "timing" / mode / corner / f"{check}.rpt"
                         reported = worst_path(report)
                         if abs(reported[0] - signoff) > 0.0001:
                             raise Refused(f"{report}: worst slack {reported[0]} is not report.json's {signoff}")

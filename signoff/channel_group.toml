@@ -1,10 +1,17 @@
-include = "signoff/channel_group.limits.toml"
+include = ["signoff/channel_group.limits.toml", "signoff/outline/channel_group-$outline.toml"]
+name = "channel_group-$outline"
 design = "designs/channel_group.json"
 
+# Outline
+# -D outline=compact signs off the compact outline under its own name, from
+# its own build folder, which its outline file names.
+[vars]
+outline = "release"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/channel_group/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/channel_group/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/channel_group/eco/6_final.gds"
+synth = "$flow_work/results/ihp-sg13g2/channel_group/base/1_2_yosys.v"
+odb = "$flow_work/results/ihp-sg13g2/channel_group/eco/6_final.odb"
+gds = "$flow_work/results/ihp-sg13g2/channel_group/eco/6_final.gds"
 
 # Scan chains
 # The RTL has the scan ports, with scan_out tied low; the flow stitches the

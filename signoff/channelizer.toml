@@ -1,14 +1,21 @@
-include = "signoff/channelizer.limits.toml"
+include = ["signoff/channelizer.limits.toml", "signoff/outline/channelizer-$outline.toml"]
+name = "channelizer-$outline"
 design = "designs/channelizer.json"
 patience = 3
 
 # axi_clk is clk divided by two at the chip, so the two are timed together.
 related_clocks = [["core_clk", "axi_clk"]]
 
+# Outline
+# -D outline=compact signs off the compact outline under its own name, from
+# its own build folder, which its outline file names.
+[vars]
+outline = "release"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/channelizer/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/channelizer/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/channelizer/eco/6_final.gds"
+synth = "$flow_work/results/ihp-sg13g2/channelizer/base/1_2_yosys.v"
+odb = "$flow_work/results/ihp-sg13g2/channelizer/eco/6_final.odb"
+gds = "$flow_work/results/ihp-sg13g2/channelizer/eco/6_final.gds"
 
 # Scan chains
 # The RTL has the scan ports, with the top's own scan_out tied low and the
@@ -79,18 +86,18 @@ driver = "sg13g2_buf_4"
 
 # Hardened partition
 # Its abstract and timing views are written from the routed partition, one
-# corner a session.
+# corner a session. Its report is the partition's run on the same outline.
 [[macro]]
 name = "channel_group"
-lef = "build/flow/abstract/channel_group/channel_group.lef"
-gds = "build/flow/results/ihp-sg13g2/channel_group/eco/6_final.gds"
-report = "build/signoff/channel_group/report.json"
+lef = "$flow_work/abstract/channel_group/channel_group.lef"
+gds = "$flow_work/results/ihp-sg13g2/channel_group/eco/6_final.gds"
+report = "build/signoff/channel_group-$outline/report.json"
 [macro.lib]
-typ_1p20V_25C = "build/flow/abstract/channel_group/channel_group_typ_1p20V_25C.lib"
-slow_1p08V_125C = "build/flow/abstract/channel_group/channel_group_slow_1p08V_125C.lib"
-slow_1p08V_125C_aged = "build/flow/abstract/channel_group/channel_group_slow_1p08V_125C_aged.lib"
-fast_1p32V_m40C = "build/flow/abstract/channel_group/channel_group_fast_1p32V_m40C.lib"
-fast_1p32V_m40C_aged = "build/flow/abstract/channel_group/channel_group_fast_1p32V_m40C_aged.lib"
+typ_1p20V_25C = "$flow_work/abstract/channel_group/channel_group_typ_1p20V_25C.lib"
+slow_1p08V_125C = "$flow_work/abstract/channel_group/channel_group_slow_1p08V_125C.lib"
+slow_1p08V_125C_aged = "$flow_work/abstract/channel_group/channel_group_slow_1p08V_125C_aged.lib"
+fast_1p32V_m40C = "$flow_work/abstract/channel_group/channel_group_fast_1p32V_m40C.lib"
+fast_1p32V_m40C_aged = "$flow_work/abstract/channel_group/channel_group_fast_1p32V_m40C_aged.lib"
 
 # The kit's extra DRC rules are left out, as a release run leaves them out
 # for a design of over 10,000 cells: on the routed top, two of their decks had

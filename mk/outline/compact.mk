@@ -1,0 +1,12 @@
+# Compact outline, 3,392.64 x 2,422.98 um
+
+OUTLINE_BUILD = $(BUILD)/compact
+OUTLINE_CONFIG = compact.mk
+OUTLINE_SCRIPTS_channelizer = $(ROOT)/flow/scripts/compact/channelizer_macros.tcl $(ROOT)/flow/scripts/compact/channelizer_pins.tcl
+VIEW_SCRIPT = $(ROOT)/flow/scripts/compact/write_views.tcl
+TRANSITIONS_TABLE = $(ROOT)/flow/constraints/compact/channel_group_transitions.tcl
+
+# Monitor keep-out and a box 300 um south of it, x0 y0 x1 y1 in um
+HANDOVER_KEEPOUT = 1112.42 1378.79 1262.42 1528.79
+HANDOVER_KEEPOUT_TEST = 1112.42 1078.79 1262.42 1228.79
+INTEGRATION_NOTES = $(ROOT)/doc/integration_compact.rst

@@ -1,0 +1,12 @@
+# Released outline, 4,091.04 x 2,921.94 um
+
+OUTLINE_BUILD = $(BUILD)
+OUTLINE_CONFIG = config.mk
+OUTLINE_SCRIPTS_channelizer =
+VIEW_SCRIPT = $(ROOT)/flow/scripts/write_views.tcl
+TRANSITIONS_TABLE = $(ROOT)/flow/constraints/channel_group_transitions.tcl
+
+# Monitor keep-out and a box 300 um south of it, x0 y0 x1 y1 in um
+HANDOVER_KEEPOUT = 1356.86 1678.16 1506.86 1828.16
+HANDOVER_KEEPOUT_TEST = 1356.86 1378.16 1506.86 1528.16
+INTEGRATION_NOTES = $(ROOT)/doc/integration.rst

@@ -1,0 +1,4 @@
+# Partition, compact outline
+
+[vars]
+flow_work = "build/compact/flow"

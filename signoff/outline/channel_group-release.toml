@@ -1,0 +1,4 @@
+# Partition, released outline
+
+[vars]
+flow_work = "build/flow"

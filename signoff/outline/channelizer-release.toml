@@ -1,0 +1,4 @@
+# Top, released outline
+
+[vars]
+flow_work = "build/flow"
