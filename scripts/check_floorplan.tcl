@@ -24,14 +24,19 @@ proc overlaps {box x0 y0 x1 y1} {
 }
 
 # Read the database and the flow's settings
-foreach name {CHECK_LEVEL CHECK_DB CHECK_MAX_ROUTING_LAYER} {
+foreach name {CHECK_LEVEL CHECK_OUTLINE CHECK_DB CHECK_MAX_ROUTING_LAYER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL setting $name is not given"
     exit 2
   }
 }
 set level $::env(CHECK_LEVEL)
-puts "check_floorplan: $level from $::env(CHECK_DB)"
+set outline $::env(CHECK_OUTLINE)
+if {$outline ni {release compact}} {
+  puts "FAIL setting CHECK_OUTLINE is $outline, not release or compact"
+  exit 2
+}
+puts "check_floorplan: $level, $outline outline, from $::env(CHECK_DB)"
 if {[catch {read_db $::env(CHECK_DB)} message]} {
   puts "FAIL database cannot be read: $message"
   exit 2
@@ -343,6 +348,29 @@ if {$level eq "channel_group"} {
   set clock_x [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0}]]
   result [expr {$clock_x > [um $x1] && $clock_x < [um $column_left]}] clock_pin \
     [format "x %.2f, corridor %.2f to %.2f" $clock_x [um $x1] [um $column_left]]
+
+  # Check that no pin lies below or above the partition column
+  # The partitions' abstracts close Metal1 to TopMetal1 and leave about 40 um
+  # to the south and north edges. The released outline has scan pins below
+  # the column, so the item is judged for the compact outline only.
+  set column_right [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] xMax}]]
+  set column_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {[pin_side $bterm] in {south north} && [$box xMax] > $column_left && [$box xMin] < $column_right} {
+      lappend column_pins [$bterm getName]
+    }
+  }
+  set detail [format "%d pins on the south or north edge within x %.2f to %.2f, expected none %s" \
+    [llength $column_pins] [um $column_left] [um $column_right] [lrange $column_pins 0 2]]
+  if {$outline eq "compact"} {
+    result [expr {[llength $column_pins] == 0}] column_pins $detail
+  } else {
+    puts [format "INFO %-30s %s, not judged for the %s outline" column_pins $detail $outline]
+  }
 
   # Check that each stream leaves level with its own partition
   set previous_low ""

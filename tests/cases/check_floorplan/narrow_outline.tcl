@@ -1,9 +1,9 @@
-# Top on a 2,611 um wide outline
+# Top on a narrower outline
 
 read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set width 2611000
+set width [expr {round($::env(NARROW_WIDTH) * [$block getDbUnitsPerMicron])}]
 set shift [expr {[$die xMax] - $width}]
 set outline [odb::Rect]
 $outline init [$die xMin] [$die yMin] $width [$die yMax]
