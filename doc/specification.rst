@@ -337,6 +337,97 @@ beside the partition column, because the partition was kept at 1,600 um while
 its height grew. A wider partition gives a smaller die, and that outline is
 left to the next derivative (see O1 in :doc:`design_review`).
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact outline builds the same design on a die of 3,392.64 x 2,422.98 um
+(8.22 mm2, 1.400:1). You select it with ``make DIE_OUTLINE=compact``, which
+builds in ``build/compact`` and signs off as ``channel_group-compact`` and
+``channelizer-compact``. The partitions are 1,950 x 559.44 um, so the stack of
+four sets a lower die, and 1.4:1 then sets a narrower one. The keep-out keeps
+its place at 35% of the width and 60% of the height, 140.14 um west of the
+partition column. Every rule of the released outline holds except the side of
+the scan pins, and the scripts derive each figure below from the partition's
+abstract in the same way.
+
+The partition's core keeps the released inset and ends on the site grid
+5.04 um inside the east side. The 54% rule asks for 146.8 core rows for the
+cells and SRAMs after the floorplan step (452,230 and 129,105 um2). The
+partition takes 146 rows, at 54.3%, because one row more makes the top die
+8,323,088 um2, over its goal of 8,300,000 um2.
+
+.. code-block:: text
+
+   partition core  4,042 sites x 146 rows = 1,940.16 x 551.88 um            1,070,736 um2
+   partition       1,950 x 148 rows of 3.78 um = 1,950 x 559.44 um          1,090,908 um2
+   height          4 x 559.44 + 3 x 35 + 2 x 40 = 2,422.76, up to 641 rows  2,422.98 um
+   width           1.4 x 2,422.98 = 3,392.17, up to the 0.48 um site grid   3,392.64 um
+   stack           4 x 559.44 + 3 x 34.02, centred in height                2,339.82 um
+   column          3,392.64 - 40 - 1,950 = 1,402.64, down to the site grid  1,402.56 um
+   corridor        1,402.56 - (1,187.42 + 75)                               140.14 um
+
+With 1,950 um partitions the corridor is ``0.65 W - 2065`` um, so 130 um needs
+a die at least 3,376.92 um wide. At 147 rows the die is 3,371.04 um wide and
+the corridor 126.10 um, and at 149 rows the die is over its area goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - ``u_group0`` to ``u_group3``
+     - R0
+     - 1,402.56, and y 1,821.96, 1,228.50, 635.04, 41.58
+     - 3,352.56, and y 2,381.40, 1,787.94, 1,194.48, 601.02
+   * - Overlap buffer SRAM
+     - R0
+     - 204.80, 1,245.30
+     - 890.29, 1,465.07
+   * - Delay line 128 SRAM
+     - MX
+     - 204.80, 719.46
+     - 989.28, 783.82
+   * - Delay line 64 SRAM
+     - R0
+     - 204.80, 889.56
+     - 989.28, 953.92
+   * - Monitor keep-out
+     -
+     - 1,112.42, 1,378.79
+     - 1,262.42, 1,528.79
+   * - Broadcast hub (168 registers)
+     -
+     - 1,262.40, 1,111.32
+     - 1,375.68, 1,319.22
+
+Side by side, the two delay lines would reach 391 um into the partition
+column, so they are stacked. Delay line 128 keeps the released height near
+30% of the die with its pins facing north. Delay line 64 stands above it in
+R0 with its pins facing south, so both pin edges face one 105.74 um channel
+that holds the first radix-2\ :sup:`2` stage pair and both sets of read
+registers. Its TopMetal2 ``VDD`` straps cross it 19.22 and 49.22 um above its
+lower edge, in its ``VDD!`` band (0 to 38.83 um) and its ``VDDARRAY!`` band
+(45.47 to 64.36 um). Inside a partition the banks stand 371.20 um apart at
+y 491.30 um, and the gap between them is kept free of cells.
+
+The pin script measures the corridor from the keep-out's east edge at
+``0.35 W + 75`` um (1,262.42 um) to ``W - 40 - 1950`` um (1,402.64 um).
+``clk`` and ``rst_n`` take 10 um either side of its centre (x 1,322.53 to
+1,342.53 um). The AXI4-Lite pins run from x 200.00 to 1,062.42 um, and the 178
+scan pins take the 260.11 um from there to the clock span, 1.46 um a pin. No
+top pin lies below the partition column, because the partitions' abstracts
+close Metal1 to TopMetal1 and only the 41.58 um strip under ``u_group3`` is
+left. The floorplan check fails a compact top with a pin on the south or north
+edge within the column's span. The stream pins stay level with each
+partition's own pins (y 137.56 to 476.30 um inside a partition).
+
+The top's TopMetal2 straps end 80 ``VDD`` and 80 ``VSS`` on each of the west
+and east edges, and its TopMetal1 straps 45 a net on each of the north and
+south edges. You place the chip's monitor by the keep-out box of the outline
+that you receive.
+
 Clock tree and power
 --------------------
 

@@ -356,6 +356,23 @@ NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Running
 
+### Outlines
+
+The repository builds two outlines of the same design with the same targets.
+`make` builds the released outline (4,091.04 x 2,921.94 um) in `build/`, and
+`make DIE_OUTLINE=compact` builds the compact outline (3,392.64 x
+2,422.98 um, see the specification's Floorplan section) in `build/compact/`.
+For the compact outline each level's flow reads `flow/LEVEL/compact.mk`,
+which includes `config.mk` and sets what differs, and each sign-off run
+takes `-D outline=compact`. Its report folders, its rows in
+`runs/signoff.csv` and its pending keys are named `channel_group-compact` and
+`channelizer-compact`, and those of the released outline end in `-release`.
+The compact outline has not been built or signed off yet, and its hand-over
+needs its own integration notes (`doc/integration_compact.rst`), which are
+written from its first routed run.
+
+### Targets
+
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 tests, checks that the committed vectors match their generator, derives the
 long-life views and tests their refusal of a loosened view, runs
