@@ -48,6 +48,11 @@ ci-floorplan: place-channel_group
 	fi; \
 	grep -m1 '^FAIL bank orientation' $(CI_OUT)/floorplan_fault.log && echo "floorplan fault turn_bank: caught"
 
+# The compact outline's partition is placed and held to its own targets too,
+# in its own build folder
+ci-floorplan-compact:
+	$(MAKE) --no-print-directory DIE_OUTLINE=compact ci-floorplan
+
 # Sign-off groups that need only the sources
 ci-function:
 	cd $(ROOT) && signoff run signoff/channel_group.toml -D outline=$(DIE_OUTLINE) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/signoff_channel_group
@@ -58,8 +63,8 @@ ci-early: place-channel_group synth-channelizer
 	cd $(ROOT) && signoff run signoff/channel_group.toml -D outline=$(DIE_OUTLINE) --early $(CI_RESULTS)/3_place.odb -j $(NUM_THREADS) --out $(CI_OUT)/early_channel_group
 	cd $(ROOT) && signoff run signoff/channelizer.toml -D outline=$(DIE_OUTLINE) --early $(FLOW_WORK)/results/ihp-sg13g2/channelizer/base/1_2_yosys.v -j $(NUM_THREADS) --out $(CI_OUT)/early_channelizer
 
-ci: model-test cases longlife longlife-test handover-note-test view-transitions-test ci-function reset-x-rtl reset-x-test ci-gate ci-gate-faults ci-floorplan ci-early
+ci: model-test cases longlife longlife-test handover-note-test view-transitions-test ci-function reset-x-rtl reset-x-test ci-gate ci-gate-faults ci-floorplan ci-floorplan-compact ci-early
 	@echo "ci: every step passed"
 
-HELP_TARGETS += ci ci-gate ci-gate-faults ci-floorplan ci-function ci-early
-.PHONY: ci ci-gate ci-gate-faults ci-gate-one ci-floorplan ci-function ci-early
+HELP_TARGETS += ci ci-gate ci-gate-faults ci-floorplan ci-floorplan-compact ci-function ci-early
+.PHONY: ci ci-gate ci-gate-faults ci-gate-one ci-floorplan ci-floorplan-compact ci-function ci-early

@@ -10,5 +10,30 @@ pictures:
 	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(CHECKS_RESULTS)/channelizer/eco/6_final.def $(PICTURES_OUT)/channelizer.png \
 	  $(PICTURE_LEFS) $(ABSTRACT)/channel_group.lef
 
-HELP_TARGETS += pictures
-.PHONY: pictures
+# Pictures of each level's placed and globally routed databases, and the
+# routing usage in named regions at global route, for judging a floorplan
+# (make stage-pictures STAGE_LEVELS=channel_group for the partition alone).
+# The congestion map comes from a global route run again on the stage's
+# database with the flow's layer settings.
+STAGE_LEVELS ?= $(FLOW_LEVELS)
+
+stage-pictures:
+	@mkdir -p $(PICTURES_OUT)/stages
+	@for level in $(STAGE_LEVELS); do \
+	  config=$(ROOT)/flow/$$level/$(OUTLINE_CONFIG); \
+	  low=$$($(FLOW_MAKE) DESIGN_CONFIG=$$config print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p'); \
+	  high=$$($(FLOW_MAKE) DESIGN_CONFIG=$$config print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p'); \
+	  for stage in 3_place:place 5_1_grt:grt; do \
+	    kind=$${stage#*:}; out=$(PICTURES_OUT)/stages/$${level}_$$kind; \
+	    echo "stage_picture: $$level $$kind"; \
+	    STAGE_DB=$(CHECKS_RESULTS)/$$level/base/$${stage%%:*}.odb STAGE_KIND=$$kind STAGE_PNG=$$out.png \
+	      STAGE_CSV=$$out.csv STAGE_REGIONS=$${out}_regions.csv MIN_ROUTING_LAYER=$$low MAX_ROUTING_LAYER=$$high \
+	      FASTROUTE_TCL=$(ROOT)/flow/scripts/fastroute.tcl QT_QPA_PLATFORM=offscreen \
+	      openroad -threads $(NUM_THREADS) -no_splash -gui -exit $(ROOT)/scripts/stage_picture.tcl > $$out.log 2>&1 || \
+	      { tail -5 $$out.log; echo "stage-pictures: $$level $$kind failed"; exit 1; }; \
+	    grep '^stage_picture: [a-z_0-9]*,' $$out.log || true; \
+	  done; \
+	done
+
+HELP_TARGETS += pictures stage-pictures
+.PHONY: pictures stage-pictures
