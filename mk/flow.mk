@@ -20,7 +20,11 @@ LONGLIFE_STAMP = $(BUILD)/longlife/stamp.json
 FLOW_LEVELS = channel_group channelizer
 ABSTRACT = $(FLOW_WORK)/abstract/channel_group
 # The top is built on the routed partition; ABSTRACT_STAGE=place gives early
-# views from the placed one.
+# views from the placed one. Those views serve synthesis and placement only:
+# the placed partition has no clock tree, so its views carry the unbuffered
+# clock's latency (41.99 ns at slow_1p08V_125C_aged on the compact
+# partition), and the top's tree balancing then fails (80 buffers ahead of
+# axi_clk, still 29 ns short of core_clk, in a trial on the compact outline).
 ABSTRACT_STAGE ?= eco
 ABSTRACT_SOURCE = $(if $(filter place,$(ABSTRACT_STAGE)),3_place,6_final)
 ABSTRACT_VARIANT = $(if $(filter eco,$(ABSTRACT_STAGE)),eco,base)

@@ -32,12 +32,12 @@ set die [$block getDieArea]
 set die_box [list 0 0 [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
 puts [format "stage_picture: %s, %s, die %.2f x %.2f um" [$block getName] $kind [lindex $die_box 2] [lindex $die_box 3]]
 
-# Over a congestion map, leave out the standard cells and the supply nets,
-# so that the map stays readable
+# Leave out the supply nets, and over a congestion map the standard cells
+# too, so that the picture stays readable
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 if {$kind eq "grt"} {
   gui::set_display_controls "Instances/StdCells/*" visible false
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
 }
 
 if {$kind eq "grt"} {
