@@ -391,8 +391,8 @@ the corridor 126.10 um, and at 149 rows the die is over its area goal.
      - 989.28, 783.82
    * - Delay line 64 SRAM
      - R0
-     - 204.80, 889.56
-     - 989.28, 953.92
+     - 204.80, 949.20
+     - 989.28, 1,013.56
    * - Monitor keep-out
      -
      - 1,112.42, 1,378.79
@@ -405,10 +405,13 @@ the corridor 126.10 um, and at 149 rows the die is over its area goal.
 Side by side, the two delay lines would reach 391 um into the partition
 column, so they are stacked. Delay line 128 keeps the released height near
 30% of the die with its pins facing north. Delay line 64 stands above it in
-R0 with its pins facing south, so both pin edges face one 105.74 um channel
-that holds the first radix-2\ :sup:`2` stage pair and both sets of read
-registers. Its TopMetal2 ``VDD`` straps cross it 19.22 and 49.22 um above its
-lower edge, in its ``VDD!`` band (0 to 38.83 um) and its ``VDDARRAY!`` band
+R0 with its pins facing south, so both pin edges face one 165.38 um channel
+that holds the first radix-2\ :sup:`2` stage pair, both memory controls and
+both sets of read registers, about 62,000 um2 of cells. In a first trial
+with a channel of 105.74 um the placer put about a third of them south of
+delay line 128, and the wires around that SRAM cost the writes into delay
+line 64 0.82 ns at global route. Its TopMetal2 ``VDD`` straps cross it 19.58
+and 49.58 um above its lower edge, in its ``VDD!`` band (0 to 38.83 um) and its ``VDDARRAY!`` band
 (45.47 to 64.36 um). Inside a partition the banks stand 371.20 um apart at
 y 491.30 um, and the gap between them is kept free of cells.
 

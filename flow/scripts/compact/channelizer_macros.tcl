@@ -131,14 +131,17 @@ place_macro -macro_name [$buffer getName] -location [list $buffer_x $buffer_y] -
 # released height near 30% of the die, mirrored, with its pins facing north
 # and its VDDARRAY! pins 0 to 18.9 um above its bottom edge. Delay line 64 is
 # not mirrored, so its pins face south and its VDD! pins span 0 to 38.8 um
-# above its bottom edge. Both pin edges face one channel of about 100 um,
-# which holds the first butterflies and both sets of read registers.
+# above its bottom edge. Both pin edges face one channel of about 160 um,
+# which holds the first two butterflies and both memory controls (about
+# 62,000 um2 of cells). With a channel of about 100 um the placer put a
+# third of them south of delay line 128, and the wires around it cost the
+# writes into delay line 64 0.82 ns at the first global route.
 lassign $delay_lines delay_128 delay_64
 if {![string match *delay_128* [$delay_128 getName]] || ![string match *delay_64* [$delay_64 getName]]} {
   error "macros: [$delay_128 getName] and [$delay_64 getName] are not delay lines 128 and 64"
 }
 set delay_height [expr {[[$delay_128 getMaster] getHeight] / double($micron)}]
-set delay_channel 100.0
+set delay_channel 160.0
 set delay_128_y [on_strap [expr {0.30 * $die_height}] 9.45]
 place_macro -macro_name [$delay_128 getName] -location [list $buffer_x $delay_128_y] -orientation MX -exact
 set delay_64_y [on_strap [expr {$delay_128_y + $delay_height + $delay_channel}] 19.41]
