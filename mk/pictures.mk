@@ -14,7 +14,8 @@ pictures:
 # routing usage in named regions at global route, for judging a floorplan
 # (make stage-pictures STAGE_LEVELS=channel_group for the partition alone).
 # The congestion map comes from a global route run again on the stage's
-# database with the flow's layer settings.
+# database with the flow's layer settings. Each picture also has a copy of
+# 1,000 pixels in 64 colours (ImageMagick's convert) for the run records.
 STAGE_LEVELS ?= $(FLOW_LEVELS)
 
 stage-pictures:
@@ -32,6 +33,7 @@ stage-pictures:
 	      openroad -threads $(NUM_THREADS) -no_splash -gui -exit $(ROOT)/scripts/stage_picture.tcl > $$out.log 2>&1 || \
 	      { tail -5 $$out.log; echo "stage-pictures: $$level $$kind failed"; exit 1; }; \
 	    grep '^stage_picture: [a-z_0-9]*,' $$out.log || true; \
+	    convert $$out.png -resize 1000x -colors 64 PNG8:$${out}_record.png || exit 1; \
 	  done; \
 	done
 

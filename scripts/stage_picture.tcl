@@ -96,7 +96,9 @@ if {$kind eq "grt"} {
     exit 1
   }
 
-  # Read the map back and sum each region's gcells, by their centres
+  # Read the map back and sum the gcells that lie wholly inside each region
+  # A gcell across a region's edge is left out, since one that reaches into
+  # a partition or an SRAM reads full.
   set channel [open $::env(STAGE_CSV)]
   gets $channel header
   set cells {}
@@ -120,9 +122,7 @@ if {$kind eq "grt"} {
     set values {}
     foreach cell $cells {
       lassign $cell cx0 cy0 cx1 cy1 value
-      set x [expr {($cx0 + $cx1) / 2.0}]
-      set y [expr {($cy0 + $cy1) / 2.0}]
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      if {$cx0 >= $x0 - 0.005 && $cx1 <= $x1 + 0.005 && $cy0 >= $y0 - 0.005 && $cy1 <= $y1 + 0.005} {
         lappend values $value
       }
     }
