@@ -246,3 +246,14 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - 0 (6.34% of capacity)
      - 0 (router)
      - 5,485,685 (flow's count, partitions included)
+   * - :doc:`compact_floorplan_1`
+     - both
+     - 063068c
+     - compact outline, both levels judged at placement and global route: partition 1,950 x 559.44 um (global route -0.00 ns, then routed; sign-off +0.313 ns setup, +0.157 ns hold); top trial 1 on views of the placed partition stopped at the clock tree (41.99 ns of view latency); trial 2 with the delay lines 105.74 um apart -0.82 ns at global route; trial 3 with 165.38 um +0.10 ns, corridor 74.8% mean, then routed
+     - 35,389 (with 4 partitions and 3 SRAMs)
+     - +0.10 at global route (trial 3)
+     - 0.00
+     - 0 violations at global route
+     - 0 (12.88% of capacity)
+     - not routed at the record's writing
+     - 5,310,148 placed (partitions included)
