@@ -201,8 +201,16 @@ Judgement, against the design review's findings:
 
 * D1: no top pin lies south or north of the partition column; the strips
   there carry no signal beyond the supply's share (54%), where the released
-  outline's scan nets ran. The floorplan check's ``column_pins`` item is
-  judged on the routed database.
+  outline's scan nets ran. ``make DIE_OUTLINE=compact check-floorplan`` on
+  trial 3's placed databases passes every item at both levels
+  (``column_pins``: no pin within x 1,402.56 to 3,352.56 um; clock pin at
+  x 1,323.36 um in the corridor), and ``make DIE_OUTLINE=compact
+  check-floorplan-test`` sees it fail on a copy with the scan pins moved onto
+  the released span east of ``clk`` (160 pins within the column's span), on
+  a turned bank, on the keep-out moved 100 um west and on the die narrowed
+  to 3,350 um (corridor 112.42 um). The same test on the released build of
+  run ``channelizer_route_10`` passes, with ``column_pins`` printed but not
+  judged there (68 scan pins below the column).
 * D3: the corridor's mean usage is 74.8%, under the 85% at which the
   partitions' west pins were to move, with 2 of its 6,030 gcells full and no
   overflow. The pins stay. The corridor is the densest region of the top
