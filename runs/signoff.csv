@@ -1,4 +1,19 @@
 name,figure,value
+channel_group-compact,bench_block_cycles,256
+channel_group-compact,bench_burst_start_ns,88640
+channel_group-compact,bench_lost_samples,0
+channel_group-compact,cell_area_um2,551670
+channel_group-compact,core_area_um2,1.07074e+06
+channel_group-compact,die_area_um2,1.09091e+06
+channel_group-compact,excepted_endpoints,0
+channel_group-compact,exceptions,4
+channel_group-compact,hold_slack_ns,0.156993
+channel_group-compact,period_ns,8.5106
+channel_group-compact,power_mw,20.1915
+channel_group-compact,setup_slack_ns,0.312614
+channel_group-compact,synth_cells,27351
+channel_group-compact,timed_endpoints,14940
+channel_group-compact,wire_length_um,1.166e+06
 channel_group-release,bench_block_cycles,256
 channel_group-release,bench_burst_start_ns,88640
 channel_group-release,bench_lost_samples,0
