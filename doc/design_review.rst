@@ -292,7 +292,9 @@ runs named in the last column are still to run.
        on any south pin between x 1,402.56 and 3,352.56 um.
      - The compact outline's floorplan check, seen failing on a copy of the
        placed compact top with the released scan span, and the first global
-       route of the compact top without overflow
+       route of the compact top without overflow: both done in run
+       ``compact_floorplan_1`` (160 pins caught; no overflow, the strips at
+       the column's ends at the supply's share of 54%)
    * - D2
      - Sign-off names its report folder, its record rows and its pending keys
        after the configuration. With both outlines signed off as
@@ -324,7 +326,8 @@ runs named in the last column are still to run.
        share one abstract, a move of the west pin span moves it in every
        partition.
      - Corridor congestion at the first global route of the compact top,
-       given in its run record
+       given in its run record: run ``compact_floorplan_1``, 74.8% mean and
+       90.0% at the 95th percentile, no overflow, so the pins stay
    * - D4
      - The integration notes give the released keep-out box and strap counts.
        In the compact die that box (x 1,356.86 to 1,506.86 um, y 1,678.16 to
@@ -350,4 +353,6 @@ runs named in the last column are still to run.
        setting is turned off only if its first global route shows that it is
        not needed.
      - The first placement and global route of the compact top, with the
-       placer's run time and the overflow given in its run record
+       placer's run time and the overflow given in its run record: run
+       ``compact_floorplan_1``, 15 min 47 s of global placement against
+       9 min 29 s, no overflow, 12.88% usage; the setting stays on
