@@ -116,19 +116,30 @@ report_worst_slack -min
 
 # Legalize only the new and resized cells
 # Every other cell is locked while the detailed placer runs, so that the
-# routed cells around the repairs stay where they are.
+# routed cells around the repairs stay where they are. A resized cell that
+# was placed FIRM (an SRAM read register, a hub register) is legalized too,
+# since its wider master can overlap a neighbour, and is FIRM again after.
 set locked {}
+set released {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set status [$inst getPlacementStatus]
+  set unchanged [expr {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+  if {$unchanged && $status eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {!$unchanged && $status eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend released $inst
   }
 }
+puts "eco_hold: [llength $released] resized FIRM cells legalized with the new ones"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $released {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 
