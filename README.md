@@ -94,6 +94,35 @@ open and how to rebuild it. The figures below come from run
 - Release 1.0 carries no tag; it is commit dc13120, and hand-over notes name
   their build by commit.
 
+**Release 2.0, the compact outline, is built in part and not released.**
+The compact outline (3,392.64 x 2,422.98 um, 8,220,299 um2 against the
+released 11,953,773 um2; partitions of 1,950 x 559.44 um) builds from the
+same repository with `make DIE_OUTLINE=compact` (see Running, Outlines).
+What stands, on a working build of the commits named:
+
+- Both levels were judged at placement and global route first, in run
+  `compact_floorplan_1` (`runs/compact_floorplan_1.rst`, with pictures).
+  The partition met setup at global route (-0.00 ns, then routed). The
+  top's first floorplan with the delay-line SRAMs 105.74 um apart missed
+  setup there by 0.82 ns on the writes into delay line 64, because a third
+  of the cells that belong between the two SRAMs were placed south of them;
+  with 165.38 um (commit b92d554) it met setup (+0.10 ns) with no overflow
+  and 12.88% usage. The corridor between the keep-out and the partitions
+  reads 74.8% mean usage, so the partitions' pins stay (design review D3),
+  and no top pin lies south or north of the partition column (D1): the
+  floorplan check passes at both levels and its test sees `column_pins`
+  fail on the released scan span in the compact die.
+- The compact partition's `signoff run` ends **SIGNOFF PASS** with 29
+  checks (setup +0.313 ns, hold +0.157 ns, 20.19 mW, 1,090,908 um2), and
+  its rows are in `runs/signoff.csv` as `channel_group-compact`; `make
+  scan-shift` and the four-state reset simulation pass on its netlist.
+- Open: the compact top's routing, views and sign-off, every own check on
+  the compact build, a whole `make DIE_OUTLINE=compact signoff` from a clean
+  checkout, its hand-over, its own integration notes and the release page.
+  The released outline must be built and signed off again under its new
+  configuration names (`channel_group-release`, `channelizer-release`),
+  and its ECO stage takes the ECO script's change for FIRM cells.
+
 **Release 1.0** is commit dc13120, run `channelizer_route_8`: both levels
 SIGNOFF PASS (top setup +0.217 ns, hold +0.094 ns), with `make
 view-transitions` (41 of 540 transitions above the views' table) and `make
@@ -190,6 +219,14 @@ the list with run `channelizer_route_10`. Weaknesses and checks left out:
   The 5% rests on that one run.
 - The partition's abstract gives its inputs gate areas but its outputs no
   diffusion area, and the block's hand-off abstract has no antenna figures.
+- The compact outline's macro, pin and view scripts are copies of the
+  released ones with its own lines (`flow/scripts/compact/`), so that the
+  released outline's flow inputs keep every byte; a change that both need
+  must be made twice.
+- Views written from the placed partition (`ABSTRACT_STAGE=place`) carry the
+  unbuffered clock's latency (41.99 ns), and the top's clock-tree balancing
+  on them put 80 buffers ahead of `axi_clk` and went on; `post_cts.tcl` stops
+  at 80 buffers without failing, however large the gap left.
 - The flow estimates the top's wires with the platform's fit and sign-off's
   capacitance scales, which in runs `channelizer_route_9` and
   `channelizer_route_10` read the worst setup paths about 0.2 ns worse than
@@ -352,7 +389,9 @@ its commit.
 The project needs the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD, OpenSTA and
 Yosys, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with
-NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
+NumPy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT`. `make
+stage-pictures` also needs OpenROAD's GUI (run offscreen) and ImageMagick's
+`convert`.
 
 ## Running
 
@@ -367,9 +406,14 @@ which includes `config.mk` and sets what differs, and each sign-off run
 takes `-D outline=compact`. Its report folders, its rows in
 `runs/signoff.csv` and its pending keys are named `channel_group-compact` and
 `channelizer-compact`, and those of the released outline end in `-release`.
-The compact outline has not been built or signed off yet, and its hand-over
-needs its own integration notes (`doc/integration_compact.rst`), which are
-written from its first routed run.
+Run `compact_floorplan_1` judged both levels of the compact outline at
+placement and global route, and its partition is signed off on a working
+build; its top, its clean whole run and its hand-over are open (see
+Status). Its hand-over needs its own integration notes
+(`doc/integration_compact.rst`), which are to be written from that run.
+`make stage-pictures` (either outline) draws each level's placed database
+and the congestion map of its global route, with the usage in the corridor,
+at the column's ends and in the channels.
 
 ### Targets
 
@@ -384,7 +428,9 @@ through synthesis, floorplan and placement (scan chains stitched), holds the
 placed partition to its constraints (unconstrained endpoints, constraints that
 match nothing, macro legality, supply connections, each seen to fail on a
 faulty constraint file), holds it to the floorplan and scan targets with
-`scripts/check_floorplan.tcl` (seen to fail on a turned bank), and runs
+`scripts/check_floorplan.tcl` (seen to fail on a turned bank), places the
+compact outline's partition in `build/compact` and holds it to the same
+targets (`ci-floorplan-compact`), and runs
 `signoff run --early` on the placed partition and on the top's synthesized
 netlist. A whole CI run took 23 minutes on clean clones at commits
 294538a and eee1f9b (`.ci/run` with an empty HOME and no other environment
@@ -400,7 +446,10 @@ held to seven cores beside that run's partition flow, and again at commit
 f0e91eb, beside that run's hand-over. Of the commits after f0e91eb, one
 makes `make signoff` start the antenna deck only once the top's ECO is built
 (a make target that CI does not run); the others change only records and
-documents.
+documents. With the compact outline's partition placed as well, CI took 40
+minutes at commit fead448 and 50 minutes at commit 9732693, each held to
+four cores at the lowest priority beside the compact outline's flow and
+sign-off runs.
 
 `make signoff` builds both levels to GDS through their ECO, runs the whole
 `signoff run` of the partition beside the top's build and then that of the
