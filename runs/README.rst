@@ -257,3 +257,14 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - 0 (12.88% of capacity)
      - not routed at the record's writing
      - 5,310,148 placed (partitions included)
+   * - :doc:`compact_route_1`
+     - both
+     - 063068c
+     - compact outline, working build routed: partition ECO and ``signoff run`` SIGNOFF PASS (setup +0.313 ns, hold +0.157 ns, recorded); top detailed routing clean (2,454,884 um, +0.18 ns setup at 1 PF), first ECO stopped on FIRM read registers upsized in place (fixed), second ECO's trunk clearance left 12 shapes after four sessions; top not signed off
+     - 35,389 (with 4 partitions and 3 SRAMs)
+     - +0.18 (flow, 1 PF)
+     - 0.00
+     - +0.10 after the ECO's hold repair (sign-off's scales)
+     - 0 (12.88% of capacity)
+     - 0 (router); 12 trunk clearance shapes
+     - 5,466,488 (flow's count, partitions included)
