@@ -116,7 +116,13 @@ What stands, on a working build of the commits named:
   checks (setup +0.313 ns, hold +0.157 ns, 20.19 mW, 1,090,908 um2), and
   its rows are in `runs/signoff.csv` as `channel_group-compact`; `make
   scan-shift` and the four-state reset simulation pass on its netlist.
-- Open: the compact top's routing, views and sign-off, every own check on
+- The compact top routed clean in run `compact_route_1` (+0.18 ns setup
+  at the flow's extraction), but its ECO's trunk clearance left 12 wires
+  too close to clock trunks after its four sessions (78, 30, 15, 12), in
+  the FFT around the delay lines, so the make rule stopped. Its first ECO
+  had stopped on SRAM read registers that the repair upsized in place; the
+  ECO script now legalizes those.
+- Open: the compact top's ECO, views and sign-off, every own check on
   the compact build, a whole `make DIE_OUTLINE=compact signoff` from a clean
   checkout, its hand-over, its own integration notes and the release page.
   The released outline must be built and signed off again under its new
