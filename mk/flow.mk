@@ -6,6 +6,11 @@
 FLOW_CORES ?= 8
 FLOW_CORES_channel_group ?= $(FLOW_CORES)
 FLOW_CORES_channelizer ?= 11
+# Sessions of the ECO's trunk clearance step at most: the released top
+# cleared in its first, while the compact top left 78, 30, 15, 12 and 3
+# shapes too close in its first five (run compact_route_1), so four were too
+# few there.
+TRUNK_CLEARANCE_SESSIONS ?= 8
 FLOW_WORK = $(OUTLINE_BUILD)/flow
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 # The flow's own make runs one step at a time, also under make -j
@@ -131,18 +136,20 @@ $(FLOW_STAMPS)/$(1).finish: $(FLOW_STAMPS)/$(1).route $(FLOW_STAMPS)/$(1).finish
 	touch $$@
 
 # The ECO works on a copy of the routed database in the eco variant, whose
-# own final report and GDS are the level's results.
+# own final report and GDS are the level's results. The trunk clearance step
+# runs in sessions until one finds nothing too close to a trunk, at most
+# TRUNK_CLEARANCE_SESSIONS of them (set above).
 $(FLOW_STAMPS)/$(1).eco: $(FLOW_STAMPS)/$(1).finish $(FLOW_STAMPS)/$(1).eco.hash
 	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/$(1)/eco
 	cp $(FLOW_WORK)/results/ihp-sg13g2/$(1)/base/6_final.{odb,sdc,spef} $(FLOW_WORK)/results/ihp-sg13g2/$(1)/eco/
 	rm -f $(FLOW_WORK)/results/ihp-sg13g2/$(1)/eco/trunk_clearance_stretches.txt
 	$(call level_flow,$(1)) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_hold run
-	for round in 1 2 3 4; do \
+	for round in $$$$(seq 1 $(TRUNK_CLEARANCE_SESSIONS)); do \
 	  $(call level_flow,$(1)) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/trunk_clearance.tcl \
 	    RUN_LOG_NAME_STEM=6_0_trunk_clearance_$$$$round run || exit 1; \
 	  if grep -q '^trunk_clearance: clear' $(FLOW_WORK)/logs/ihp-sg13g2/$(1)/eco/6_0_trunk_clearance_$$$$round.log; then break; fi; \
-	  if [ $$$$round -eq 4 ]; then echo "trunk_clearance: nets still too close to a trunk after three rounds"; exit 1; fi; \
+	  if [ $$$$round -eq $(TRUNK_CLEARANCE_SESSIONS) ]; then echo "trunk_clearance: nets still too close to a trunk after $(TRUNK_CLEARANCE_SESSIONS) sessions"; exit 1; fi; \
 	done
 	$(call level_flow,$(1)) FLOW_VARIANT=eco do-6_report
 	$(call level_flow,$(1)) FLOW_VARIANT=eco do-gds

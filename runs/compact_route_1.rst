@@ -88,7 +88,9 @@ each routed again the 31 nets whose Metal4 or Metal5 wires lay closer to a
 clock trunk than the trunks' rule allows, with every stretch found so far
 blocked, and left 78, 30, 15 and 12 shapes too close, so the make rule failed
 after the fourth (``trunk_clearance: nets still too close to a trunk after
-three rounds``). The shapes lie in the FFT around the delay lines (y 630 to
+three rounds``). A fifth session, run by hand on the same database after
+that, left 3; the make rule now allows up to eight sessions
+(``TRUNK_CLEARANCE_SESSIONS``). The shapes lie in the FFT around the delay lines (y 630 to
 1,050 um, and a few at y 1,475 to 1,506 um), where the trunks of the
 densest part of the top's clock tree run beside its busiest signal wiring;
 the released top cleared in its first session. Not run on this build: the

@@ -7,8 +7,8 @@
 # rounds found, takes each such net's
 # wire away, routes it again (the trunks kept by route_keeping_trunks),
 # removes the blockages and writes the database back. The make rule runs it
-# until it prints the line above, and fails if a fourth session still finds a
-# net too close.
+# until it prints the line above, and fails if the last session that it
+# allows (TRUNK_CLEARANCE_SESSIONS) still finds a net too close.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
