@@ -255,7 +255,7 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - 0.00
      - 0 violations at global route
      - 0 (12.88% of capacity)
-     - not routed at the record's writing
+     - routed in run ``compact_route_1``
      - 5,310,148 placed (partitions included)
    * - :doc:`compact_route_1`
      - both

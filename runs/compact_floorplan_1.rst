@@ -197,6 +197,19 @@ and 2.5% north of delay line 64.
        +4.23 and +0.29 ns, ``u_group2`` +4.83 and +0.26 ns, ``u_group3``
        +4.12 and +0.33 ns
 
+The global router's own totals (``5_1_grt.log``) and the flow's reports
+(``5_global_route.rpt``), partition first, then the top of trial 3:
+
+.. code-block:: text
+
+   Total           704486        163645           23.23%             0 /  0 /  0
+   worst slack max -0.00
+   Total          2716285        349752           12.88%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 3265646 um
+   worst slack max 0.10
+   tns max 0.00
+   hold violation count 0
+
 Judgement, against the design review's findings:
 
 * D1: no top pin lies south or north of the partition column; the strips

@@ -75,6 +75,34 @@ The top
      - 5,485,685 um2
      - 5,466,488 um2, 67%
 
+The tools' own lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS channel_group-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   [INFO DRT-0199]   Number of violations = 0.              (top, detailed routing)
+   Total wire length = 2454884 um.
+   worst slack max 0.18                                      (top, 6_finish.rpt)
+   u_forward_fft/u_delay_128/hold23611 (sg13g2_dlygate4sd3_1) overlaps u_forward_fft/g_memory_control\[0\].u_control/read_word\[16\]$_DFF_P_ (sg13g2_sdfrbpq_2)
+   [ERROR DPL-0033] detailed placement checks failed.       (first ECO)
+   eco_hold: 6 resized FIRM cells legalized with the new ones
+   eco_hold: 201 nets rerouted                               (second ECO)
+   trunk_clearance: 78 shapes still too close, 2 trunk nets routed again
+   trunk_clearance: 30 shapes still too close, 2 trunk nets routed again
+   trunk_clearance: 15 shapes still too close, 2 trunk nets routed again
+   trunk_clearance: 12 shapes still too close, 2 trunk nets routed again
+   trunk_clearance: nets still too close to a trunk after three rounds
+   trunk_clearance: 3 shapes still too close, 2 trunk nets routed again   (fifth session, by hand)
+
+The top at the end of routing, before its ECO (``make pictures``' script on
+the base variant's ``6_final.def``), and the partition after its ECO:
+
+.. image:: images/compact_route_1.png
+   :width: 600
+
+.. image:: images/compact_route_1_channel_group.png
+   :width: 600
+
 The first ECO stopped in ``check_placement`` (DPL-0033): its slew repair had
 upsized two SRAM read registers in the delay lines' channel
 (``sg13g2_sdfrbpq_1`` to ``_2``), which are placed FIRM at their pins, so the
