@@ -174,7 +174,7 @@ current-density-test:
 check-floorplan-final:
 	@status=0; \
 	for level in $(FLOW_LEVELS); do \
-	  layer=$$($(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$$level/$(OUTLINE_CONFIG) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p'); \
+	  layer=$(call flow_setting,$$level,MAX_ROUTING_LAYER); \
 	  CHECK_LEVEL=$$level CHECK_OUTLINE=$(DIE_OUTLINE) CHECK_DB=$(CHECKS_RESULTS)/$$level/eco/6_final.odb \
 	    CHECK_MAX_ROUTING_LAYER=$$layer openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl || status=1; \
 	done; \

@@ -19,6 +19,9 @@ FLOW_MAKE = $(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES)
 # A level's config for the outline, and the files that it reads in turn
 level_config = $(ROOT)/flow/$(1)/$(OUTLINE_CONFIG)
 level_configs = $(strip $(ROOT)/flow/$(1)/config.mk $(filter-out %/config.mk,$(call level_config,$(1))))
+# A shell command that prints one of the flow's settings for a level, as the
+# outline's config gives it; the level may be a shell variable ($$level)
+flow_setting = $$($(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/$(OUTLINE_CONFIG) print-$(2) | sed -n 's/^$(2): //p')
 # The flow's make for one level, with that level's threads and configuration
 level_flow = $(FLOW_MAKE_BASE) NUM_CORES=$(FLOW_CORES_$(1)) DESIGN_CONFIG=$(call level_config,$(1))
 LONGLIFE_STAMP = $(BUILD)/longlife/stamp.json
@@ -196,7 +199,7 @@ abstract-channel_group: $(ABSTRACT)/stamp
 check-floorplan: $(FLOW_STAMPS)/channel_group.place $(FLOW_STAMPS)/channelizer.place
 	@status=0; \
 	for level in $(FLOW_LEVELS); do \
-	  layer=$$($(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$$level/$(OUTLINE_CONFIG) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p'); \
+	  layer=$(call flow_setting,$$level,MAX_ROUTING_LAYER); \
 	  CHECK_LEVEL=$$level CHECK_OUTLINE=$(DIE_OUTLINE) CHECK_DB=$(FLOW_WORK)/results/ihp-sg13g2/$$level/base/3_place.odb \
 	    CHECK_MAX_ROUTING_LAYER=$$layer openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl || status=1; \
 	done; \

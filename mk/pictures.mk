@@ -21,9 +21,8 @@ STAGE_LEVELS ?= $(FLOW_LEVELS)
 stage-pictures:
 	@mkdir -p $(PICTURES_OUT)/stages
 	@for level in $(STAGE_LEVELS); do \
-	  config=$(ROOT)/flow/$$level/$(OUTLINE_CONFIG); \
-	  low=$$($(FLOW_MAKE) DESIGN_CONFIG=$$config print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p'); \
-	  high=$$($(FLOW_MAKE) DESIGN_CONFIG=$$config print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p'); \
+	  low=$(call flow_setting,$$level,MIN_ROUTING_LAYER); \
+	  high=$(call flow_setting,$$level,MAX_ROUTING_LAYER); \
 	  for stage in 3_place:place 5_1_grt:grt; do \
 	    kind=$${stage#*:}; out=$(PICTURES_OUT)/stages/$${level}_$$kind; \
 	    echo "stage_picture: $$level $$kind"; \
