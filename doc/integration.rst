@@ -342,7 +342,8 @@ Drive each reset low for at least its minimum length (16 ``clk`` cycles for
 ``rst_n``, 4 ``s_axi_aclk`` cycles for ``s_axi_aresetn``, 4 ``dig_clk``
 cycles for ``dig_rst_n``) with its clock running. ``rst_n`` and
 ``s_axi_aresetn`` are sampled by synchronizers, so a shorter pulse may be
-missed.
+missed. ``dig_clk`` may be stopped, or start after power-up, while
+``dig_rst_n`` is low; the 4 cycles count once it runs.
 
 Test
 ----

@@ -67,7 +67,8 @@ the AXI4-Lite slave before the partitions enter reset (see below). Sixteen
 synchronizer, which needs two ``s_axi_aclk`` edges. The digitizer reset must
 last until the core side has seen it through its synchronizer (at most 3
 ``clk`` cycles) and the synchronized write pointer has settled at zero (at
-most 4 ``clk`` cycles), which four ``dig_clk`` cycles (50 ns) cover.
+most 4 ``clk`` cycles), both from the assertion, which four ``dig_clk`` cycles
+(50 ns) cover.
 
 A reset shorter than its minimum length is outside the specification.
 
@@ -87,15 +88,21 @@ What a reset of one domain alone does:
        the overlap buffer has begun is finished and sent in full.
    * - ``rst_n``
      - The core datapath, the FIFO's read side and the top's core registers
-       are cleared, and the FIFO's write side through a synchronizer. The
-       partitions enter reset 4 ``clk`` cycles after the core side (see
-       `Reset warning`_). Settings return to their reset values.
+       are cleared, and the FIFO's write side through a synchronizer. Samples
+       that the FIFO holds, or takes before the digitizer side sees the reset,
+       are lost and not counted. The partitions enter reset 4 ``clk`` cycles
+       after the core side (see `Reset warning`_). Settings return to their
+       reset values.
    * - ``s_axi_aresetn``
      - The AXI4-Lite slave and the ``SCRATCH`` register are cleared, and every
        READY and VALID output is low. The datapath keeps running with the
        settings it holds, because every datapath setting is held in the core
        domain. An access in progress is abandoned; a write in progress may or
-       may not take effect, and no response is given.
+       may not take effect, and no response is given. A write whose AWVALID
+       and WVALID were high at an ``s_axi_aclk`` edge before the fall is in
+       progress, accepted or not. The reset passes the slave's two-flop
+       synchronizer, so its outputs may still change at the first
+       ``s_axi_aclk`` edge after the fall and are low after the second.
 
 Samples and blocks
 ------------------
@@ -104,7 +111,9 @@ A sample is taken on each rising edge of ``dig_clk`` at which ``dig_valid`` is
 high. ``dig_i`` and ``dig_q`` are two's complement. The stream cannot stall.
 The samples taken since the stream last started are numbered ``s[0]``,
 ``s[1]`` and so on. The stream starts when both sides of the FIFO are out of
-reset, and starts again after every ``rst_n`` or ``dig_rst_n``.
+reset, and starts again after every ``rst_n`` or ``dig_rst_n``. ``s[0]`` is
+taken no later than 7 ``dig_clk`` cycles after the later release, and every
+valid sample after it is taken.
 
 Block ``k`` is made of the 256 samples ``s[192k]`` to ``s[192k + 255]``. Its
 last 64 samples are the first 64 of block ``k + 1``. A block's read from the
@@ -245,16 +254,16 @@ cycle with ``tvalid`` high is one transfer.
      - 1
      - High with the 24th sample of a channel (``y[27]``)
 
-For each block a stream sends its four channels in ascending order, 24
-samples each, 96 transfers in all. The transfers of one channel need not be in
-consecutive cycles. While ``tvalid`` is low, ``tdata``, ``tid`` and ``tlast``
-are low.
+For each block a stream sends its four channels one channel after another,
+in ascending order, 24 samples each, 96 transfers in all. The transfers of one
+channel need not be in consecutive cycles. While ``tvalid`` is low, ``tdata``,
+``tid`` and ``tlast`` are low.
 
 A block's bins reach all four partitions in the same cycle, so the four
-streams send the same block at the same time. The latency from a block's last
-sample to its output is fixed but not specified; the FFT accepts a new block
-every 256 ``clk`` cycles at most, against 282 cycles for 192 samples at
-80 MHz.
+streams send the same block in the same cycles, with ``tvalid`` and ``tlast``
+equal on all four. The latency from a block's last sample to its output is
+fixed but not specified; the FFT accepts a new block every 256 ``clk`` cycles
+at most, against 282 cycles for 192 samples at 80 MHz.
 
 AXI4-Lite slave
 ---------------
@@ -269,13 +278,17 @@ Addresses are word aligned; bits 1:0 are ignored.
 * A read is accepted when ARVALID is high. ARREADY is high for one cycle.
   RVALID follows with the data and stays high until RREADY.
 * When a read and a write are both waiting as the slave becomes idle, the read
-  is accepted first.
+  is accepted first. This also holds when both wait for ``STATUS.CORE_RESET``
+  to fall. An access that waits for ``STATUS.CORE_RESET`` does not hold back
+  one to another address. A write therefore waits for as long as a read is
+  waiting each time the slave becomes idle.
 * The slave looks at the address before it raises READY. An access to a
-  core-domain address (``0x0100`` to ``0x01FF`` and the partitions) is not
-  accepted while ``STATUS.CORE_RESET`` is high, and READY stays low until it
-  falls. Accesses to the other addresses are served at any time.
+  core-domain address (``0x0100`` to ``0x01FF`` and ``0x1000`` to ``0x4FFF``,
+  mapped or not) is not accepted while ``STATUS.CORE_RESET`` is high, and
+  READY stays low until it falls. Accesses to the other addresses are served at any time.
 * An unmapped address is accepted and answered with DECERR. A read returns 0,
   a write has no effect.
+* A read answered SLVERR returns 0.
 * A write to a read-only register is answered with OKAY and has no effect.
 
 Core-domain accesses go over the partition's ``cfg_`` port (or its equivalent
@@ -287,8 +300,8 @@ Reset warning
 
 When the core side sees ``rst_n`` low, ``STATUS.CORE_RESET`` rises at once and
 the partitions and the top's core registers enter reset 4 ``clk`` cycles
-later. In those cycles no target starts a new access. An access that its
-target completed before the warning is answered OKAY. An access that was
+later. In those cycles no target starts or finishes an access. An access that
+its target completed before the warning is answered OKAY. An access that was
 accepted but not completed is answered SLVERR and has no effect. The
 partitions may send up to 4 further output transfers in those cycles; they
 are the correct continuation of the block in progress. ``STATUS.CORE_RESET``
@@ -369,10 +382,10 @@ Register map
      - core
      - RW
      - not initialized
-     - 15:0 weight ``g``; ``i = 128 * page + 32 * l + j``; bits 31:16
-       read 0
+     - 15:0 weight ``g``; ``i = 128 * page + 32 * l + j``
 
-Every other address is unmapped. Writing 1 to an RW1C bit clears it, writing 0
+Every other address is unmapped. Bits that the table does not name read 0,
+and writes to them are ignored. Writing 1 to an RW1C bit clears it, writing 0
 leaves it. A flag that is set in the same cycle as it is cleared stays set.
 
 The weight memory is a RAM and is not cleared by reset. You must load the page
@@ -387,10 +400,11 @@ Requests that meet
    * - Case
      - Outcome
    * - A ``WEIGHT`` access while the datapath reads the weight memory
-     - The datapath has priority and the access waits for a free cycle. A
-       write to the active page lands between two bins; the block in progress
-       uses the old weight for bins it has passed and the new one for the
-       rest.
+     - The datapath reads a block's 128 weights in consecutive ``clk``
+       cycles and has priority, and an access waits until they end, so a
+       block uses one value of each weight. The longest wait from the
+       handshake to the response is 66 ``s_axi_aclk`` cycles for a read and
+       64 for a write.
    * - ``CONTROL.PAGE`` written during a block
      - The page in use changes only where a block's first bin is read from
        the bank. ``STATUS.ACTIVE_PAGE`` shows the page in use.
