@@ -117,7 +117,10 @@ that offset is added to the uncertainty between the two clocks.
 ``dig_clk`` is asynchronous to both. Its only crossings are the FIFO's Gray
 pointers, the two alive flags of the FIFO handshake and the Gray-coded drop
 counter, each through a synchronizer, and the FIFO words, which the core reads
-only behind the synchronized write pointer.
+only behind the synchronized write pointer. The pointers and the drop counter
+pass one stage more than the alive flags, because a reset clears their bits
+one by one and not as a Gray step. The core reads the drop counter as 0 while
+the digitizer's flag is low, as it closes FIFO reads.
 
 Resets
 ------

@@ -52,3 +52,68 @@ signoff-bench:
 
 .PHONY: bench signoff-bench
 HELP_TARGETS += bench signoff-bench
+
+# Digitizer reset test
+# The bench is locked, so the test that reads DROP_COUNT while dig_rst_n
+# clears the count's bits one by one is a patch on a copy of it. It forces
+# bits inside dut, which the sign-off bench may not do, so it runs here.
+DROP_RESET_WORK = $(BENCH_WORK)/drop_reset
+DROP_RESET_BENCH = $(DROP_RESET_WORK)/channelizer_tb.sv
+DROP_RESET_FAULT = $(ROOT)/tests/cases/drop_reset/unguarded_count.patch
+DROP_RESET_JOBS ?= 4
+
+$(DROP_RESET_BENCH): $(ROOT)/tb/channelizer_tb.sv $(ROOT)/eco/channelizer_tb.patch
+	@mkdir -p $(DROP_RESET_WORK)
+	cd $(ROOT) && patch -s -o $@.part tb/channelizer_tb.sv eco/channelizer_tb.patch && mv $@.part $@
+
+# Build the patched bench on the RTL given, in the folder given
+define drop_reset_build
+	@mkdir -p $(2)
+	@echo "drop_reset: building $(2)/bench"
+	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-UNOPTFLAT -Wno-INITIALDLY -Wno-ZERODLY -Wno-TIMESCALEMOD -DFUNCTIONAL \
+		--x-initial unique --x-assign unique --output-split-cfuncs 1000 --output-groups $(DROP_RESET_JOBS) \
+		-j $(DROP_RESET_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+		--top-module channelizer_tb --Mdir $(2)/obj -o bench \
+		$(BENCH_MODELS) $(1) $(DROP_RESET_BENCH) > $(2)/build.log 2>&1 \
+		|| { grep -m 5 '%Error' $(2)/build.log; exit 1; }
+endef
+
+# Run the test and print its verdict, the last line it printed
+define drop_reset_run
+	@cd $(ROOT) && $(1)/obj/bench +verilator+seed+1 +test=drop_reset +period_ns=8.5106 > $(1)/run.log 2>&1; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/run.log | tail -1); \
+	grep -E '^ERROR|reads around dig_rst_n' $(1)/run.log | tail -5; \
+	echo "drop-reset: $${verdict:-no verdict}"; \
+	[ "$$verdict" = "BENCH PASS" ]
+endef
+
+$(DROP_RESET_WORK)/mended/obj/bench: $(DROP_RESET_BENCH) $(BENCH_RTL) $(BENCH_MODELS)
+	$(call drop_reset_build,$(BENCH_RTL),$(DROP_RESET_WORK)/mended)
+
+drop-reset: $(DROP_RESET_WORK)/mended/obj/bench
+	$(call drop_reset_run,$(DROP_RESET_WORK)/mended)
+
+# Show that the test fails on the FIFO without the count's guard
+DROP_RESET_FAULT_FIFO = $(DROP_RESET_WORK)/unguarded/sample_fifo.sv
+DROP_RESET_FAULT_RTL = $(filter-out %/sample_fifo.sv,$(BENCH_RTL)) $(DROP_RESET_FAULT_FIFO)
+
+$(DROP_RESET_FAULT_FIFO): $(ROOT)/rtl/top/sample_fifo.sv $(DROP_RESET_FAULT)
+	@mkdir -p $(dir $@)
+	patch -s -o $@.part $(ROOT)/rtl/top/sample_fifo.sv $(DROP_RESET_FAULT) && mv $@.part $@
+
+$(DROP_RESET_WORK)/unguarded/obj/bench: $(DROP_RESET_BENCH) $(DROP_RESET_FAULT_RTL) $(BENCH_MODELS)
+	$(call drop_reset_build,$(DROP_RESET_FAULT_RTL),$(DROP_RESET_WORK)/unguarded)
+
+drop-reset-test: $(DROP_RESET_WORK)/unguarded/obj/bench
+	@if $(MAKE) --no-print-directory drop-reset-unguarded; then \
+	  echo "drop-reset-test: the test passed on the unguarded count"; exit 1; \
+	fi; \
+	grep -q '^ERROR' $(DROP_RESET_WORK)/unguarded/run.log || { echo "drop-reset-test: no ERROR line"; exit 1; }; \
+	echo "drop-reset-test: the test fails on the unguarded count, as it must"
+
+drop-reset-unguarded:
+	$(call drop_reset_run,$(DROP_RESET_WORK)/unguarded)
+
+.PHONY: drop-reset drop-reset-test drop-reset-unguarded
+HELP_TARGETS += drop-reset drop-reset-test

@@ -149,9 +149,11 @@ module sample_fifo (
     .out   (write_gray_core)
   );
 
+  // Use one stage more than the flag and read 0 while it is low, because the
+  // digitizer reset clears the count's bits one by one, not as a Gray step
   bit_synchronizer #(
     .WIDTH  (16),
-    .STAGES (2)
+    .STAGES (3)
   ) u_drop_count_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -159,7 +161,7 @@ module sample_fifo (
     .out   (drop_gray_core)
   );
 
-  assign drop_count   = gray_to_count(drop_gray_core);
+  assign drop_count   = dig_alive_core ? gray_to_count(drop_gray_core) : '0;
   assign stream_alive = dig_alive_core;
 
   // Flag the core side alive for the write side
