@@ -35,8 +35,11 @@ ci-gate-one:
 
 # Floorplan and scan targets on the placed partition
 # The top is not placed in CI, so its outline and keep-out are checked by
-# make check-floorplan-test on a full build only.
-CI_FLOORPLAN = CHECK_LEVEL=channel_group CHECK_OUTLINE=$(DIE_OUTLINE) CHECK_MAX_ROUTING_LAYER=Metal5 openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl
+# make check-floorplan-test on a full build only. The top routing layer is
+# the one that the partition's flow configuration gives.
+CI_FLOORPLAN = CHECK_LEVEL=channel_group CHECK_OUTLINE=$(DIE_OUTLINE) \
+	CHECK_MAX_ROUTING_LAYER=$(call flow_setting,channel_group,MAX_ROUTING_LAYER) \
+	openroad -exit -no_init -no_splash $(ROOT)/scripts/check_floorplan.tcl
 
 ci-floorplan: place-channel_group
 	@mkdir -p $(CI_OUT)
@@ -47,6 +50,14 @@ ci-floorplan: place-channel_group
 	  echo "floorplan fault turn_bank: not caught"; exit 1; \
 	fi; \
 	grep -m1 '^FAIL bank orientation' $(CI_OUT)/floorplan_fault.log && echo "floorplan fault turn_bank: caught"
+	@if $(MAKE) --no-print-directory ci-floorplan-one MAX_ROUTING_LAYER=TopMetal1 > $(CI_OUT)/floorplan_layer.log 2>&1; then \
+	  echo "floorplan fault TopMetal1: not caught"; exit 1; \
+	fi; \
+	grep -m1 '^FAIL routing_layers' $(CI_OUT)/floorplan_layer.log && echo "floorplan fault TopMetal1: caught"
+
+# Check the placed partition once, with the flow's settings as make is given them
+ci-floorplan-one:
+	CHECK_DB=$(CI_RESULTS)/3_place.odb $(CI_FLOORPLAN)
 
 # The compact outline's partition is placed and held to its own targets too,
 # in its own build folder
@@ -67,4 +78,4 @@ ci: model-test cases longlife longlife-test handover-note-test view-transitions-
 	@echo "ci: every step passed"
 
 HELP_TARGETS += ci ci-gate ci-gate-faults ci-floorplan ci-floorplan-compact ci-function ci-early
-.PHONY: ci ci-gate ci-gate-faults ci-gate-one ci-floorplan ci-floorplan-compact ci-function ci-early
+.PHONY: ci ci-gate ci-gate-faults ci-gate-one ci-floorplan ci-floorplan-one ci-floorplan-compact ci-function ci-early
