@@ -126,9 +126,9 @@ from = ["u_sample_fifo.drop_gray", "u_sample_fifo.read_gray", "u_sample_fifo.wri
 reason = "the FIFO's Gray pointers and the Gray drop count cross through bit synchronizers"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_sample_fifo.core_alive", "u_sample_fifo.dig_alive"]
-reason = "each side's alive flag holds the other side's pointer synchronizers in reset"
+reason = "each side's alive flag crosses through a two-flop synchronizer, whose output clears the pointers synchronously"
 
 [[crossing]]
 scheme = "qualified"
@@ -140,7 +140,14 @@ reason = "a FIFO word is read only after the synchronized write pointer has pass
 # views give them no clock.
 [[crossing]]
 scheme = "static"
-from = ["u_group*.cfg_rdata"]
+from = ["u_group*.cfg_rdata[17]", "u_group*.cfg_rdata[18]",
+        "u_group*.cfg_rdata[19]", "u_group*.cfg_rdata[20]",
+        "u_group*.cfg_rdata[21]", "u_group*.cfg_rdata[22]",
+        "u_group*.cfg_rdata[23]", "u_group*.cfg_rdata[24]",
+        "u_group*.cfg_rdata[25]", "u_group*.cfg_rdata[26]",
+        "u_group*.cfg_rdata[27]", "u_group*.cfg_rdata[28]",
+        "u_group*.cfg_rdata[29]", "u_group*.cfg_rdata[30]",
+        "u_group*.cfg_rdata[31]"]
 to = ["u_axi_slave.s_axi_rdata"]
 reason = "partition read data bits 31:17 are tied to 0"
 
