@@ -442,7 +442,8 @@ runs north through the corridor and branches west into the top column and east
 to each partition's ``clk`` pin on its west edge. Every clock net above the
 last buffer level is routed on Metal4 and Metal5 at twice the minimum width.
 Insertion delay is at most 5.1 ns and skew at most 0.7 ns in each domain,
-measured flat across the levels. The partition tree is built first and its
+measured flat across the levels at every flip-flop and SRAM clock pin. The
+partition tree is built first and its
 latency is taken into the top's tree.
 
 The partition grid uses Metal1 rails, Metal5 straps that cross the SRAMs'

@@ -61,9 +61,9 @@ flat-timing:
 	echo "flat-timing: PASS ($(words $(FLAT_ROWS)) sessions)"
 
 # Show that flat timing fails on a slow partition clock, a slow partition
-# input and a missing SPEF
-# The clock fault must raise skew, insertion and hold TNS and the input fault
-# setup TNS, each by at least 1 ns and to a FAIL. TNS is compared because the
+# input, a late SRAM clock pin and a missing SPEF
+# The clock fault must raise skew, insertion and hold TNS, the input fault
+# setup TNS and the SRAM fault skew, each by at least 1 ns and to a FAIL. TNS is compared because the
 # worst path of a design that does not close yet may lie elsewhere.
 # The input fault is 1e7 ohms: at 1e6 ohms it added 3.87 ns to bin_valid on
 # the layouts of run channelizer_route_5, whose path then still met by
@@ -71,31 +71,38 @@ flat-timing:
 FLAT_TEST_OUT = $(CHECKS_OUT)/flat_timing_test
 FLAT_TEST_CORNER = fast_1p32V_m40C
 FLAT_TEST_SPEF = $(call flat_spef,channel_group,$(FLAT_TEST_CORNER))
+# The weight SRAM's clock pin, as the partition's SPEF names it
+FLAT_TEST_SRAM_PIN = u_weight_memory/u_weights/u_macro:A_CLK
 
 flat-timing-test:
 	@mkdir -p $(FLAT_TEST_OUT)
 	cd $(ROOT) && python3 tests/cases/flat_timing/slow_port.py $(FLAT_TEST_SPEF) $(FLAT_TEST_OUT)/late_clock.spef --port clk --ohms 1e5
 	cd $(ROOT) && python3 tests/cases/flat_timing/slow_port.py $(FLAT_TEST_SPEF) $(FLAT_TEST_OUT)/slow_input.spef --port bin_valid --ohms 1e7
-	@echo "flat_timing_test: func $(FLAT_TEST_CORNER) as built, with a late partition clock and with a slow bin_valid"
+	cd $(ROOT) && python3 tests/cases/flat_timing/slow_port.py $(FLAT_TEST_SPEF) $(FLAT_TEST_OUT)/late_sram.spef --pin '$(FLAT_TEST_SRAM_PIN)' --ohms 1e6
+	@echo "flat_timing_test: func $(FLAT_TEST_CORNER) as built, with a late partition clock, a slow bin_valid and a late weight SRAM clock"
 	@cd $(ROOT) && { \
 	  ( $(call flat_run,func,$(FLAT_TEST_CORNER),$(FLAT_TEST_OUT)/built.log,); echo $$? > $(FLAT_TEST_OUT)/built.status ) & \
 	  ( $(call flat_run,func,$(FLAT_TEST_CORNER),$(FLAT_TEST_OUT)/late_clock.log,,$(FLAT_TEST_OUT)/late_clock.spef); \
 	    echo $$? > $(FLAT_TEST_OUT)/late_clock.status ) & \
 	  wait; }
-	@cd $(ROOT) && $(call flat_run,func,$(FLAT_TEST_CORNER),$(FLAT_TEST_OUT)/slow_input.log,,$(FLAT_TEST_OUT)/slow_input.spef); \
-	echo $$? > $(FLAT_TEST_OUT)/slow_input.status
+	@cd $(ROOT) && { \
+	  ( $(call flat_run,func,$(FLAT_TEST_CORNER),$(FLAT_TEST_OUT)/slow_input.log,,$(FLAT_TEST_OUT)/slow_input.spef); \
+	    echo $$? > $(FLAT_TEST_OUT)/slow_input.status ) & \
+	  ( $(call flat_run,func,$(FLAT_TEST_CORNER),$(FLAT_TEST_OUT)/late_sram.log,,$(FLAT_TEST_OUT)/late_sram.spef); \
+	    echo $$? > $(FLAT_TEST_OUT)/late_sram.status ) & \
+	  wait; }
 	@cd $(ROOT) && $(call flat_run,func,$(FLAT_TEST_CORNER),$(FLAT_TEST_OUT)/missing.log,,$(FLAT_TEST_OUT)/missing.spef); \
 	echo $$? > $(FLAT_TEST_OUT)/missing.status
 	@cd $(FLAT_TEST_OUT) && failures=0; \
 	figure() { awk -v item="$$2" -v key="$$3" '$$2 " " $$3 == item { for (i = 4; i <= NF; i++) \
 	  if ($$i ~ /^-?[0-9.]+$$/ && (key == "" || $$(i - 1) == key)) { print $$i; exit } }' $$1; }; \
-	for run in built late_clock slow_input missing; do echo "flat_timing_test: $$run exit $$(cat $$run.status)"; done; \
+	for run in built late_clock slow_input late_sram missing; do echo "flat_timing_test: $$run exit $$(cat $$run.status)"; done; \
 	if [ "$$(cat built.status)" = 2 ]; then echo "  wrong: the built design could not be timed"; failures=1; fi; \
-	for run in late_clock slow_input; do \
+	for run in late_clock slow_input late_sram; do \
 	  if [ "$$(cat $$run.status)" != 1 ]; then echo "  wrong: $$run did not fail"; failures=1; fi; \
 	done; \
 	for item in "late_clock:skew core_clk::1" "late_clock:insertion core_clk::1" "late_clock:hold core_clk:TNS:-1" \
-	            "slow_input:setup core_clk:TNS:-1"; do \
+	            "slow_input:setup core_clk:TNS:-1" "late_sram:skew core_clk::1"; do \
 	  run=$$(echo "$$item" | cut -d: -f1); name=$$(echo "$$item" | cut -d: -f2); \
 	  key=$$(echo "$$item" | cut -d: -f3); sign=$$(echo "$$item" | cut -d: -f4); \
 	  built=$$(figure built.log "$$name" "$$key"); faulty=$$(figure $$run.log "$$name" "$$key"); \

@@ -100,10 +100,10 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
-# Find each register's clock arrival
-# The arrival is the late one of the register's active edge, less the time
-# of that edge at the clock source. Clock gates and SRAM clock pins are no
-# registers here; the SRAMs are clocked early on purpose.
+# Find each sink's clock arrival
+# The sinks are the flip-flops and the SRAMs' clock pins; clock gates are
+# left out. The arrival is the late one of the sink's active edge, less the
+# time of that edge at the clock source.
 proc active_edge {vertex} {
   set edges [$vertex out_edge_iterator]
   set active ""
@@ -140,18 +140,39 @@ proc clock_arrival {pin clock} {
   return $latest
 }
 
+proc is_sram {pin} {
+  return [string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]
+}
+
+# List every SRAM clock pin
+# The BIST clock pins are tied off and are no sinks.
+set sram_pins {}
+foreach cell [get_cells -hierarchical *] {
+  if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[string match {[AB]_CLK} [get_property $pin lib_pin_name]]} {
+        lappend sram_pins [get_full_name $pin]
+      }
+    }
+  }
+}
+if {[llength $sram_pins] == 0} {
+  refuse "no SRAM clock pin in the netlists"
+}
+
 # Report skew and insertion by clock domain
 # Skew is the spread of the late arrivals at this corner, which leaves out
 # the spread between the early and late derates.
 sta::worst_slack_cmd max
 set skews {}
 set insertions {}
+set sram_timed {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set arrivals [dict create]
   set unreached {}
   foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
-    if {![string match sg13g2_*df* [get_property [$pin instance] ref_name]]} {
+    if {![string match sg13g2_*df* [get_property [$pin instance] ref_name]] && ![is_sram $pin]} {
       continue
     }
     set arrival [clock_arrival $pin $clock]
@@ -162,18 +183,24 @@ foreach clock [all_clocks] {
     }
   }
   if {[dict size $arrivals] == 0 || [llength $unreached] > 0} {
-    result 0 "clock $name" "[dict size $arrivals] registers timed, [llength $unreached] without an arrival [lrange $unreached 0 2]"
+    result 0 "clock $name" "[dict size $arrivals] sinks timed, [llength $unreached] without an arrival [lrange $unreached 0 2]"
     continue
   }
 
-  # Split the spread between the top's own registers and the partitions'
+  # Split the spread between the top's own registers, the partitions' and the SRAMs
   set levels [dict create]
+  set srams {}
   dict for {pin arrival} $arrivals {
     set level top
     foreach group $groups {
       if {[string match $group/* $pin]} {
         set level $group
       }
+    }
+    if {[is_sram [get_pins $pin]]} {
+      lappend srams "$pin [ns $arrival]"
+      lappend sram_timed $pin
+      set level "$level SRAM"
     }
     dict lappend levels $level $arrival
   }
@@ -183,6 +210,9 @@ foreach clock [all_clocks] {
       [ns [tcl::mathfunc::min {*}$values]] [ns [tcl::mathfunc::max {*}$values]]]
   }
   puts "flat_timing: $name arrivals in ns: [join $spread {; }]"
+  if {[llength $srams] > 0} {
+    puts "flat_timing: $name SRAM clock pins in ns: [join $srams {; }]"
+  }
 
   set sorted [lsort -real -stride 2 -index 1 [dict get $arrivals]]
   lassign [lrange $sorted 0 1] first_pin first
@@ -192,10 +222,20 @@ foreach clock [all_clocks] {
   lappend skews $name [format %.3f $skew]
   lappend insertions $name [format %.3f $insertion]
   result [expr {$skew <= $skew_limit}] "skew $name" \
-    [format "%.3f ns over %d registers, limit %.1f, earliest %s, latest %s" $skew [dict size $arrivals] $skew_limit $first_pin $last_pin]
+    [format "%.3f ns over %d sinks, limit %.1f, earliest %s, latest %s" $skew [dict size $arrivals] $skew_limit $first_pin $last_pin]
   result [expr {$insertion <= $insertion_limit}] "insertion $name" \
     [format "%.3f ns at %s, limit %.1f" $insertion $last_pin $insertion_limit]
 }
+
+# Check that every SRAM clock pin was counted
+set untimed {}
+foreach pin $sram_pins {
+  if {$pin ni $sram_timed} {
+    lappend untimed $pin
+  }
+}
+result [expr {[llength $untimed] == 0}] "sram clocks" \
+  "[expr {[llength $sram_pins] - [llength $untimed]}] of [llength $sram_pins] SRAM clock pins counted as sinks [lrange $untimed 0 2]"
 
 # Write the summary row
 proc figure {value} {
