@@ -19,6 +19,9 @@ TRUNK_CLEARANCE_SCRIPTS_channel_group ?= $(ROOT)/flow/scripts/trunk_clearance.tc
 TRUNK_CLEARANCE_SCRIPTS_channelizer ?= $(ROOT)/flow/scripts/trunk_clearance.tcl
 ECO_STEPS_channel_group ?=
 ECO_STEPS_channelizer ?=
+# Scripts that the ECO steps read, hashed with them
+ECO_INPUTS_channel_group ?=
+ECO_INPUTS_channelizer ?=
 FLOW_WORK = $(OUTLINE_BUILD)/flow
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 # The flow's own make runs one step at a time, also under make -j
@@ -127,7 +130,7 @@ $(FLOW_STAMPS)/$(1).eco.hash: FORCE
 	  $(ROOT)/flow/scripts/grid_resistance.tcl \
 	  $(TRUNK_CLEARANCE_SCRIPTS_$(1)) \
 	  $(ROOT)/flow/scripts/scan_port_buffers.tcl $(ROOT)/flow/scripts/antenna_margin.tcl \
-	  $(ROOT)/flow/scripts/scaled_spef.tcl $(ECO_STEPS_$(1))
+	  $(ROOT)/flow/scripts/scaled_spef.tcl $(ECO_STEPS_$(1)) $(ECO_INPUTS_$(1))
 
 $(FLOW_STAMPS)/$(1).cts: $(FLOW_STAMPS)/$(1).place $(FLOW_STAMPS)/$(1).cts.hash
 	$(call level_flow,$(1)) do-cts

@@ -2,8 +2,8 @@
 #
 # Reads eco_load_slew_pins.txt (pin, limit, slew), upsizes the driver of each
 # pin, legalizes the resized cells with every other cell locked, routes their
-# nets again through the trunk guard and writes the database back. With no
-# pin listed it writes nothing.
+# nets again through the trunk guard (eco_reroute.tcl) and writes the
+# database back. With no pin listed it writes nothing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -29,6 +29,7 @@ if {[dict size $pins] == 0} {
 
 # Keep the clock trunks as they are
 source $::env(PROJECT)/flow/scripts/trunk_guard.tcl
+source $::env(PROJECT)/flow/scripts/eco_reroute.tcl
 set trunk_nets [trunk_nets $block]
 
 # Upsize the driver of each such pin
@@ -73,72 +74,6 @@ dict for {name values} $pins {
   incr resized
 }
 
-# Legalize only the resized cells
-# A FIRM cell among them is legalized too and is FIRM again after, as in
-# eco_hold.tcl.
-set locked {}
-set released {}
-foreach inst [$block getInsts] {
-  set unchanged [expr {[dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
-  set status [$inst getPlacementStatus]
-  if {$unchanged && $status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } elseif {!$unchanged && $status eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-    lappend released $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $released {
-  $inst setPlacementStatus FIRM
-}
-check_placement -verbose
-
-# Route the nets of the resized cells again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  if {[dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-set router_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_load_slew_fix_drc.rpt]
-set retrunked [route_keeping_trunks $block clock_trunk $router_args]
-
-# Repair antennas as eco_hold.tcl does, within the level's margin
-set rounds 0
-set saved_rules {}
-if {[info exists ::env(ANTENNA_MARGIN_PCT)]} {
-  source $::env(PROJECT)/flow/scripts/antenna_margin.tcl
-  set saved_rules [tighten_antenna_rules $::env(ANTENNA_MARGIN_PCT)]
-}
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  incr retrunked [route_keeping_trunks $block clock_trunk $router_args]
-  incr rounds
-}
-if {[llength $saved_rules] > 0} {
-  restore_antenna_rules $saved_rules
-}
-puts "eco_load_slew_fix: $resized drivers resized, [dict size $touched] nets routed again, $retrunked trunk nets routed again"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-check_antennas -report_file $::env(REPORTS_DIR)/eco_load_slew_fix_antennas.log
+puts "eco_load_slew_fix: $resized drivers resized"
+eco_legalize_and_route $block $before eco_load_slew_fix
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

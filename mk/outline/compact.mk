@@ -11,6 +11,7 @@ VIEW_SCRIPT = $(ROOT)/flow/scripts/compact/write_views.tcl
 # moves tree buffers across an SRAM to their connections' side first (see
 # the physical design's compact section)
 ECO_STEPS_channelizer = $(ROOT)/flow/scripts/eco_load_slew.tcl $(ROOT)/flow/scripts/eco_load_slew_fix.tcl
+ECO_INPUTS_channelizer = $(ROOT)/flow/scripts/eco_reroute.tcl
 TRUNK_CLEARANCE_SCRIPTS_channelizer = $(ROOT)/flow/scripts/compact/trunk_clearance.tcl $(ROOT)/flow/scripts/trunk_bands.tcl
 TRANSITIONS_TABLE = $(ROOT)/flow/constraints/compact/channel_group_transitions.tcl
 
