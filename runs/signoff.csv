@@ -32,16 +32,16 @@ channel_group-release,wire_length_um,1.04309e+06
 channelizer-release,bench_block_cycles,256
 channelizer-release,bench_burst_start_ns,88640
 channelizer-release,bench_lost_samples,0
-channelizer-release,cell_area_um2,855305
+channelizer-release,cell_area_um2,859764
 channelizer-release,core_area_um2,1.18949e+07
 channelizer-release,die_area_um2,1.19538e+07
 channelizer-release,excepted_endpoints,240
 channelizer-release,exceptions,12
-channelizer-release,hold_slack_ns,0.102197
+channelizer-release,hold_slack_ns,0.101348
 channelizer-release,max_delays_ns,8.5106
 channelizer-release,period_ns,8.5106
-channelizer-release,power_mw,162.044
-channelizer-release,setup_slack_ns,0.280964
-channelizer-release,synth_cells,35389
-channelizer-release,timed_endpoints,25726
-channelizer-release,wire_length_um,2.48749e+06
+channelizer-release,power_mw,161.968
+channelizer-release,setup_slack_ns,0.07224
+channelizer-release,synth_cells,35435
+channelizer-release,timed_endpoints,25822
+channelizer-release,wire_length_um,2.48187e+06

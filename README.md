@@ -22,53 +22,91 @@ and weighting logic between them.
 
 ## Status
 
-**Release 1.1 is signed off, and `make signoff` passes as a whole.** The
-release is commit 316aef2. Both levels
-were built from the RTL of commit 063068c (the RTL freeze, see below) to GDS
-and signed off in run `channelizer_route_10`, a whole
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 7147fda
-with an empty `build/`, which ended with every step passed after 5 hours
-3 minutes on 15 cores. Commit 1ef4393 adds only the rows that the run
-recorded in `runs/signoff.csv`, commit f0e91eb only the text of the
-hand-over note's generator, and the release commit only records and
-documents, so no flow input or check differs from the run's.
-`make handover` and `make handover-replay` ran on the same build at commit
-f0e91eb, which corrects only the text of the note's generator (its
-paragraph on the views' arcs); the note is
-`runs/channelizer_route_10_note.md`. `doc/release.rst`
-gives what is signed off, what changed since release 1.0 and why, what is
-open and how to rebuild it. The figures below come from run
-`channelizer_route_10` unless a row names another run.
+**The released outline is signed off again on main, with the `DROP_COUNT`
+mend (run `channelizer_route_11`).** Commit f537e93 changes
+`rtl/top/sample_fifo.sv` so that a `DROP_COUNT` read around a digitizer
+reset returns only a count that the digitizer side held (the old count or
+0); before it, the reset's uneven clears could hand out any 16-bit value for
+one or two `clk` cycles. On a new build of the released outline the
+partition was built again from its unchanged RTL, to the same database as
+release 1.1, and ended **SIGNOFF PASS**; the top was built from synthesis
+with the mended RTL, and after its ECO (commit 7f0a4b0) ended **SIGNOFF
+PASS**; every own check passes. The stages ran one by one on that working
+build, not as one `make signoff` from a clean checkout, and no hand-over
+or release was made of it. The figures below come from run
+`channelizer_route_11` (commits f537e93 to 7f0a4b0) unless a row names
+another run.
+
+**Release 1.1** is commit 316aef2, run `channelizer_route_10`: a whole
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 7147fda,
+every step passed, with the RTL of commit 063068c. Its `DROP_COUNT` has the
+fault above. Its hand-over note is `runs/channelizer_route_10_note.md`, and
+`doc/release.rst` gives what it signs off and how to rebuild it.
 
 - **Partition.** Its `signoff run` ends **SIGNOFF PASS** with 29 checks
   passing: setup +0.557 ns (aged slow), hold +0.140 ns (fresh fast), LVS and
   the kit's DRC deck with its extra rules clean, IR 0.10%, 19.85 mW, every
   pin within its slew limit (worst 0.586 ns against 0.595 ns), outline
   1,094,688 um2 within its goal. Its final database is byte for byte that of
-  release 1.0 and of runs `channelizer_route_5` and `channelizer_route_6`;
-  its views and abstract are new.
-- **Top.** Flow figures: setup +0.078 ns at global route (sign-off's
-  capacitance scale) and +0.36 ns after the ECO (the flow's extraction at
-  1 PF), hold +0.11 ns at sign-off's scale, no overflow, no router or
-  antenna violation. Its `signoff run` (13 threads, after the partition's
-  had ended) ends **SIGNOFF PASS** with 30 checks passing: slack 70 of 70
-  (setup +0.281 ns at the aged slow corner on `scan_in[39]` into
-  `u_group0/scan_in[15]`; hold +0.102 ns at the fresh fast corner on
-  `scan_in[4]` into a scan data input of the forward FFT's memory control),
-  LVS (1,755,323 instances, 52,309 nets, 481 ports), DRC (main rules; the
-  kit's extra rules are not run on a design of over 10,000 cells), routing,
-  electrical (which now holds every partition input to the views'
-  `max_transition`), clocks, ir (0.14%), power (162.0 mW), macros, levels
-  and goals. With the partition's report at PASS, the command takes the
-  partition as a black box at the top, as it does the kit's SRAMs.
-- **Own checks**, all PASS: `make scan-shift`, `make reset-x`,
-  `make flat-timing` (10 of 10 sessions, setup +0.464 ns, hold +0.076 ns),
-  `make view-transitions` (every one of the 540 partition input transitions
-  inside the views' table), `make current-density`,
-  `make check-floorplan-final`, `make kit-sram-offgrid` and
-  `make antenna-strict` (no marker on a net that the top draws). `make
-  view-gap`, run once on the same build, finds the views pessimistic on all
-  200 paths through the partition pins (gap -0.321 to -0.020 ns).
+  releases 1.0 and 1.1.
+- **Top.** Flow figures: setup +0.07 ns at global route (sign-off's
+  capacitance scale) and +0.18 ns after the ECO (the flow's extraction at
+  1 PF), no overflow, no router or antenna violation. Its first `signoff
+  run` failed on `clocks` alone: the clock pin of `u_sample_fifo/dig_alive`
+  at 151.48 ps against 150 ps at the typical corner. The ECO now adds a
+  buffer beside such a pin and gives every partition the same number of
+  clock balancing buffers (see below); its second `signoff run` (13
+  threads) ends **SIGNOFF PASS** with 30 checks passing: slack 70 of 70
+  (setup +0.072 ns at the aged slow corner on `u_group0/scan_out[4]` to
+  `scan_out[28]`; hold +0.101 ns at the fresh fast corner on `scan_in[18]`
+  into a scan data input of the bin broadcast), LVS (1,754,515 instances,
+  52,754 nets, 481 ports), DRC (main rules; the kit's extra rules are not
+  run on a design of over 10,000 cells), routing, electrical, clocks
+  (worst register clock slew 62.0 ps), crossings (the FIFO's alive flags
+  under scheme `synchroniser`), ir (0.13%), power (162.0 mW), macros,
+  levels and goals. With the partition's report at PASS, the command takes
+  the partition as a black box at the top, as it does the kit's SRAMs.
+- **Own checks**, all PASS: `make scan-shift`, `make reset-x`, `make
+  drop-reset`, `make flat-timing` (10 of 10 sessions, setup +0.222 ns, hold
+  +0.104 ns, skew at most 0.526 ns and insertion at most 4.142 ns with
+  every SRAM clock pin among the sinks), `make view-transitions` (every one
+  of the 540 partition input transitions inside the views' table), `make
+  current-density`, `make check-floorplan-final`, `make kit-sram-offgrid`
+  and `make antenna-strict` (no marker on a net that the top draws). `make
+  view-gap` did not run on this build; on release 1.1's it found the views
+  pessimistic on all 200 paths through the partition pins (gap -0.321 to
+  -0.020 ns).
+
+**Changes since release 1.1**, each with its cause and result in run
+`channelizer_route_11`:
+
+- `sample_fifo` brings the Gray drop count across in three stages, one more
+  than the digitizer's alive flag, and gives 0 while the synchronized flag
+  is low, as the write pointer is guarded. A digitizer reset clears the
+  count's bits one by one, not as a Gray step. `make drop-reset` applies
+  `eco/channelizer_tb.patch` to a copy of the locked bench and forces part
+  of the count (and in one round the alive flag) to lag the reset by one
+  `clk` edge against back-to-back reads; it fails on the old FIFO
+  (`make drop-reset-test`: reads of 325, 231, 329 and 364 against 341) and
+  passes on the mended one.
+- Flat timing counts every SRAM clock pin (16 pins of the 15 SRAMs) as a
+  sink of its domain and fails if one goes uncounted; `make
+  flat-timing-test` shows it failing on a late weight SRAM clock, which the
+  earlier script passed.
+- The top's crossings list the FIFO's two alive flags under scheme
+  `synchroniser`, since they reset nothing, and the `static` entry names
+  only bits 17 to 31 of each partition's `cfg_rdata`.
+- CI's floorplan check reads the partition's top routing layer from its
+  flow configuration, as `make check-floorplan` does, and is seen failing
+  on `MAX_ROUTING_LAYER=TopMetal1`.
+- The top's ECO runs `eco_clock_slew.tcl` and `eco_clock_buffers.tcl` after
+  `eco_hold.tcl`. With the SRAM pins counted, the first build's flat
+  `core_clk` skew was 0.748 ns (0.741 ns over the flip-flops alone),
+  because the clock tree step had put one balancing buffer ahead of
+  `u_group1` and `u_group2` and none ahead of the other two; the ECO gives
+  all four one, which took the skew to 0.526 ns and the worst setup from
+  +0.192 to +0.072 ns (on `u_group0`'s outputs). The same ECO buffers the
+  `dig_alive` clock pin.
 
 **Changes since release 1.0**, each with its cause in run
 `channelizer_route_9` (a stage-by-stage trial) and its result in run
@@ -143,10 +181,13 @@ What stands, on a working build of the commits named:
   global route only).
 - The released outline's partition was built through its ECO again (its
   database byte for byte release 1.1's) and ended SIGNOFF PASS as
-  `channel_group-release`; the released top's ECO and sign-off under
-  `channelizer-release` are open, and so are a whole `make
-  DIE_OUTLINE=compact signoff` from a clean checkout, the compact hand-over,
-  its integration notes and the release page.
+  `channel_group-release`. A whole `make DIE_OUTLINE=compact signoff` from
+  a clean checkout, the compact hand-over, its integration notes and the
+  release page are open.
+- Every compact build above is of the RTL of commit 063068c. The compact
+  top must be built again from the RTL of commit f537e93 (the `DROP_COUNT`
+  mend), whose partition RTL is unchanged; the released top's new ECO
+  sessions are not in the compact outline's make file.
 
 **Release 1.0** is commit dc13120, run `channelizer_route_8`: both levels
 SIGNOFF PASS (top setup +0.217 ns, hold +0.094 ns), with `make
@@ -157,39 +198,40 @@ optimistic through the partition outputs. Its page is
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run` of `channel_group`, run `channelizer_route_10` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run` of `channel_group`, runs `channelizer_route_10` and `channelizer_route_11` (same database, same figures) |
 | Partition setup, every corner | 8.51 ns, slack >= 0 | met at all five corners in both modes, worst +0.557 ns (aged slow) | same run |
 | Partition hold, every corner | slack >= 0, fresh and aged | met, worst +0.140 ns (fresh fast) | same run |
 | Partition DRC, LVS, antennas, routing | clean | clean: LVS, the kit's DRC deck with its extra rules (the kit SRAMs black boxes), no antenna, open, short or routing marker | same run |
 | Partition static IR drop | 1% of the supply | 0.10% (1.21 mV on VSS) on the workload's 19.85 mW | same run |
 | Partition transition | 1.2 ns data, 0.6 ns clock, Liberty limits | met, worst 0.586 ns against 0.595 ns (SRAM data pin, aged slow) | same run |
 | Partition outline at 54% utilization | at most 1,094,700 um2 (1,600 x 684.18 um) | 1,094,688 um2 (goal met) | same run |
-| Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `make current-density`, run `channelizer_route_10` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `signoff run` of `channelizer`, run `channelizer_route_10` |
-| Top setup and hold, every mode and corner | slack >= 0 | +0.281 ns setup (aged slow, `scan_in[39]` to `u_group0/scan_in[15]`), +0.102 ns hold (fresh fast, `scan_in[4]` to a scan data input of the forward FFT's memory control) | same run |
+| Partition grid current density | 70% of the LEF's DC limits | worst 23.3% of the 70% table (a Metal1 rail), PASS | `make current-density`, run `channelizer_route_11` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (after the ECO's clock steps; the first run failed on one clock pin's slew) | `signoff run` of `channelizer`, run `channelizer_route_11` |
+| Top setup and hold, every mode and corner | slack >= 0 | +0.072 ns setup (aged slow, `u_group0/scan_out[4]` to `scan_out[28]`), +0.101 ns hold (fresh fast, `scan_in[18]` to a scan data input of the bin broadcast) | same run |
 | Top transition and parasitics | Liberty and 1.2 ns limits, every net extracted | met, every partition input within the views' `max_transition` too; every net extracted | same run |
-| Top static IR drop and power | 2% of the supply | 0.14% (1.66 mV on VDD), 162.0 mW on the workload | same run |
+| Top static IR drop and power | 2% of the supply | 0.13% (1.57 mV on VDD), 162.0 mW on the workload | same run |
 | Top DRC and LVS | clean | clean: the kit's DRC main rules (extra rules not run at this size), LVS with the signed-off partition and the kit SRAMs as black boxes | same run |
 | Top routing | clean | clean (no marker, no open or short) | same run |
 | Die | near 1.4:1, partitions at 54%, at most 11,953,800 um2 | 4,091.04 x 2,921.94 um (1.4:1), 11,953,773 um2 (goal met) | same run |
-| Top grid current density | 70% of the LEF's DC limits | worst 23.5% of the 70% table (a VSS Metal1 rail), PASS; every solver segment matched, SRAM stack pads and strap-crossing vias included | `make current-density`, run `channelizer_route_10` |
-| Kit SRAMs' off-grid pins in the top's whole GDS | only the kit's own, unaltered | 11,264 off-grid `metal1_pin` markers, all inside the 15 kit SRAM instances, each SRAM cell equal to the kit's layout on every layer: PASS | `make kit-sram-offgrid`, run `channelizer_route_10` |
-| Antennas across the partition's edge, top's whole GDS | the kit's antenna rules (ratio 200), nets across the partition's edge included | PASS: no marker on a net that the top draws; the gate inside the partition's weight SRAM at 208.4 (10 markers) let stand up to 220 | `make antenna-strict` on the flow's final GDS of run `channelizer_route_10` |
-| Partition input transitions against the views | every transition within the views' table | PASS: all 540 inside it (`cfg_addr[6]` 0.170 ns against 0.74 ns, aged slow; least headroom 0.029 ns, on the constant `group_id` inputs) | `make view-transitions`, run `channelizer_route_10` |
-| Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns | PASS in all 10 sessions: worst setup +0.464 ns (core_clk, aged slow, at `u_overlap_buffer`), axi_clk +1.317 ns, hold +0.076 ns (aged fast), skew at most 0.499 ns (core_clk), insertion at most 3.969 ns (axi_clk) | `make flat-timing`, run `channelizer_route_10` |
-| Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 65,087 um at the top (382 nets); no other net closer than the spacing table allows | flow final reports and clearance step, run `channelizer_route_10` |
-| SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes) | `signoff run` of `channelizer`, run `channelizer_route_10` |
-| Top routing, flow | no overflow | 6.34% of capacity, no overflow, 0 router and antenna violations (each cumulative antenna ratio held 5% inside the limit) | flow reports, run `channelizer_route_10` |
-| Flow's own IR analysis, top, default activity | 2% of the supply (the top's share of 3% per rail) | 9.70 mV on VDD and 9.18 mV on VSS (0.81% and 0.76%) with the kit LEF's resistance; 39.7 mV and 33.3 mV with the platform's signal-wire resistance in run `channelizer_route_6`; sign-off's solve with the workload's activity gives 0.14% | flow final report with `grid_resistance.tcl`, run `channelizer_route_10` |
-| Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,216 flops, longest 241): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_10` |
-| Floorplan, corridor and keep-out | as planned | every item passes at both levels (keep-out centre 1,431.86, 1,753.16 um, nothing inside it; corridor 944.02 um; partition utilization 63.2% after routing) | `make check-floorplan-final`, run `channelizer_route_10` |
-| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | both sign-off runs of run `channelizer_route_10` |
+| Top grid current density | 70% of the LEF's DC limits | worst 22.5% of the 70% table, PASS; every solver segment matched, SRAM stack pads and strap-crossing vias included | `make current-density`, run `channelizer_route_11` |
+| Kit SRAMs' off-grid pins in the top's whole GDS | only the kit's own, unaltered | 11,264 off-grid `metal1_pin` markers, all inside the 15 kit SRAM instances, each SRAM cell equal to the kit's layout on every layer: PASS | `make kit-sram-offgrid`, run `channelizer_route_11` |
+| Antennas across the partition's edge, top's whole GDS | the kit's antenna rules (ratio 200), nets across the partition's edge included | PASS: no marker on a net that the top draws; the gate inside the partition's weight SRAM at 208.4 (10 markers) let stand up to 220 | `make antenna-strict` on the flow's final GDS of run `channelizer_route_11` |
+| Partition input transitions against the views | every transition within the views' table | PASS: all 540 inside it (least headroom 0.029 ns, on the constant `group_id` inputs) | `make view-transitions`, run `channelizer_route_11` |
+| Flat timing across both levels | slack >= 0, skew 0.7 ns, insertion 5.1 ns, every flip-flop and SRAM clock pin | PASS in all 10 sessions: worst setup +0.222 ns (aged slow), hold +0.104 ns (fresh fast), skew at most 0.526 ns (core_clk, aged slow, latest a partition transpose bank's SRAM clock pin), insertion at most 4.142 ns (axi_clk); all 16 SRAM clock pins counted | `make flat-timing`, run `channelizer_route_11` |
+| Clock trunks | Metal4 and Metal5, 0.40 um | every trunk wire on Metal4 and Metal5 drawn at 0.40 um: 27,771 um in the partition (203 nets), 60,363 um at the top (376 nets); no other net closer than the spacing table allows; the nets ahead of the ECO's two partition balancing buffers are on the default rule (see the weaknesses) | flow final reports and clearance step, run `channelizer_route_11` |
+| SRAM clock slew | at most 0.2 ns | met at the top (sign-off `clocks` passes; worst register clock slew 62.0 ps at the typical corner) | `signoff run` of `channelizer`, run `channelizer_route_11` |
+| Top routing, flow | no overflow | 6.31% of capacity, no overflow, 0 router and antenna violations (each cumulative antenna ratio held 5% inside the limit) | flow reports, run `channelizer_route_11` |
+| Flow's own IR analysis, top, default activity | 2% of the supply (the top's share of 3% per rail) | 8.88 mV on VDD and 10.5 mV on VSS (0.74% and 0.87%) with the kit LEF's resistance; 39.7 mV and 33.3 mV with the platform's signal-wire resistance in run `channelizer_route_6`; sign-off's solve with the workload's activity gives 0.13% | flow final report with `grid_resistance.tcl`, run `channelizer_route_11` |
+| Scan chains | at most 250 flops, domains apart, every chain shifts | partition 16 chains (3,404 flops), top 88 chains with the partitions' (19,232 flops): both PASS | `make scan-shift` on the final netlists of run `channelizer_route_11` |
+| Floorplan, corridor and keep-out | as planned | every item passes at both levels (keep-out centre 1,431.86, 1,753.16 um, nothing inside it; corridor 944.02 um; partition utilization 63.2% after routing) | `make check-floorplan-final`, run `channelizer_route_11` |
+| Bench runs against the model | all pass | 15 of 15 (partition), 17 of 17 (top) | both sign-off runs of run `channelizer_route_11` |
 | FFT block acceptance | at most 256 core cycles | 256 | bench `workload` in both sign-off runs |
 | Samples lost while out of reset | 0 | 0 | same |
-| Coverage | 90% of lines and branches | partition 98.1% lines and 96.8% branches, top 98.8% and 98.1% | both sign-off runs of run `channelizer_route_10` |
-| Mutants | 85% of 30, 70% of 20 control | partition 30 of 30 and 14 of 20, top 27 of 30 and 19 of 20; each survivor's reason below | both sign-off runs of run `channelizer_route_10` |
-| Four-state reset simulation | no control output unknown | RTL and the final netlists of both levels: AXI4-Lite READY, VALID and responses, each stream's `tvalid`, `tlast`, `tid` and `tdata`, and the partition's `cfg_ack`, known after every reset from X in every register (19,216 at the top, 3,404 in the partition) | `make reset-x`, run `channelizer_route_10` |
-| Cells, whole block | about 73,000 | about 145,000 at synthesis (27,351 a partition, 35,389 top own logic) | both sign-off runs |
+| Coverage | 90% of lines and branches | partition 98.1% lines and 96.8% branches, top 98.8% and 98.1% | both sign-off runs of run `channelizer_route_11` |
+| Mutants | 85% of 30, 70% of 20 control | partition 30 of 30 and 14 of 20, top 27 of 30 and 19 of 20; each survivor's reason below | both sign-off runs of run `channelizer_route_11` |
+| Four-state reset simulation | no control output unknown | RTL and the final netlists of both levels: AXI4-Lite READY, VALID and responses, each stream's `tvalid`, `tlast`, `tid` and `tdata`, and the partition's `cfg_ack`, known after every reset from X in every register (19,232 at the top, 3,404 in the partition) | `make reset-x`, run `channelizer_route_11` |
+| Cells, whole block | about 73,000 | about 145,000 at synthesis (27,351 a partition, 35,435 top own logic) | both sign-off runs |
+| `DROP_COUNT` around a digitizer reset | the count before the reset, or 0 | every one of 178 reads around 36 resets with the count's clears out of step returned 341 or 0; the FIFO before the mend returned 325, 231, 329 and 364 | `make drop-reset` and `make drop-reset-test`, run `channelizer_route_11` |
 | Hand-over | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, long-life script, one-page note | 36 files with a SHA-256 manifest: SPEF for each extraction corner, SDC of both modes with the budgets resolved, the top's five views at `sg13g2_buf_4`'s transition at each input with derated input constraints, each input's `max_transition` and early and late clock-to-output arcs, the partition's views written the same way; a session of handed files alone meets each level's sign-off setup and hold within 0.4 ps at the aged slow and fresh fast corners in both modes (`make handover-replay`) | `make handover` and `make handover-replay` on the build of run `channelizer_route_10`, at commit f0e91eb |
 
 One item is open in `signoff/pending`: the design has about twice the
@@ -248,10 +290,25 @@ the list with run `channelizer_route_10`. Weaknesses and checks left out:
   copies of the released ones with its own lines (`flow/scripts/compact/`),
   so that the released outline's flow inputs keep every byte; a change that
   both need must be made twice.
-- `eco_load_slew_fix.tcl` writes out again the legalize, reroute and
-  antenna-repair steps of `eco_hold.tcl` (about 30 lines), since moving
-  them into a shared procedure would change an input of the released
-  outline's ECO stage and call for its build and sign-off again.
+- `eco_reroute.tcl`, which the ECO sessions `eco_clock_buffers.tcl` and
+  `eco_load_slew_fix.tcl` share, writes out again the legalize, reroute and
+  antenna-repair steps of `eco_hold.tcl` (about 60 lines), since moving
+  `eco_hold.tcl` onto it would change an input of the partition's ECO stage
+  and call for its build and sign-off again. `eco_load_slew_fix.tcl` has not
+  run since it moved onto the shared procedure.
+- The `DROP_COUNT` test forces bits inside `dut`, which the sign-off bench
+  may not, so it runs as `make drop-reset` beside that bench: sign-off's
+  coverage and mutants do not count it, and it runs on the RTL only, not on
+  the netlists. It holds the count's bits, and in one round the alive flag,
+  for one `clk` edge; a spread of the reset's clears over more than one
+  `clk` period is outside what the mend covers or the test models.
+- `eco_clock_buffers.tcl` evens out the partitions' balancing buffers by
+  count, not by measured arrival, and the nets ahead of the two buffers it
+  added stay on the default rule with the partition pins' antenna diodes,
+  as they were as the pins' nets; under the trunk rule their clearance did
+  not converge (run `channelizer_route_11`). `eco_clock_slew.tcl` reads the
+  flow's extraction at the typical corner, 5 ps inside sign-off's 150 ps;
+  both rest on one run.
 - The compact top's own steps (load-pin slew, trunk bands, clock buffers
   moved across an SRAM) each rest on one trial: the load-slew steps mended
   the one pin on a copy of run `compact_route_2`'s database, the bands have
@@ -401,10 +458,13 @@ the list with run `channelizer_route_10`. Weaknesses and checks left out:
 
 ### RTL freeze
 
-The RTL is frozen at commit 063068c: coverage is above 90% at both levels, the
-bench passes, and the first routed pass called for no RTL change. From here an
-RTL change needs a reason from a report, a review or a failing test, named in
-its commit.
+The RTL was frozen at commit 063068c, from which releases 1.0 and 1.1 were
+built: coverage was above 90% at both levels, the bench passed, and the first
+routed pass called for no RTL change. Commit f537e93 changes
+`rtl/top/sample_fifo.sv` alone, for a `DROP_COUNT` read that could return a
+count never held as `dig_rst_n` falls, with its failing test (`make
+drop-reset`); the partition's RTL is unchanged. Any further RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
 
 ## Layout of the repository
 
@@ -469,7 +529,11 @@ faulty constraint file), holds it to the floorplan and scan targets with
 compact outline's partition in `build/compact` and holds it to the same
 targets (`ci-floorplan-compact`), and runs
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. A whole CI run took 23 minutes on clean clones at commits
+netlist. It also builds the digitizer reset test (`make drop-reset`) and
+shows it failing on the FIFO without the drop count's guard (`make
+drop-reset-test`), and shows the floorplan check failing when make is given
+`MAX_ROUTING_LAYER=TopMetal1`, since the check reads the layer from the
+partition's flow configuration. A whole CI run took 23 minutes on clean clones at commits
 294538a and eee1f9b (`.ci/run` with an empty HOME and no other environment
 but `PATH`, held to eight cores), 26 minutes at commit f9b96c3, 33 minutes
 at commit 077281c held to three cores beside a sign-off run, 30 minutes
@@ -486,7 +550,8 @@ makes `make signoff` start the antenna deck only once the top's ECO is built
 documents. With the compact outline's partition placed as well, CI took 40
 minutes at commit fead448 and 50 minutes at commit 9732693, each held to
 four cores at the lowest priority beside the compact outline's flow and
-sign-off runs.
+sign-off runs, and 32 minutes at commit 54d1fd0 held to four cores at
+the lowest priority beside run `channelizer_route_11`'s top flow.
 
 `make signoff` builds both levels to GDS through their ECO, runs the whole
 `signoff run` of the partition beside the top's build and then that of the
@@ -494,8 +559,11 @@ top, and the project's own checks: `make scan-shift` (every chain on the
 final netlists), `make reset-x` (the RTL and the final netlists of both
 levels with the kit's cell and SRAM models; `make reset-x-netlist-test`
 shows the netlist runs failing on a partition whose `tvalid` flop has no
-reset), and `make own-checks` (flat timing across both levels at every mode
-and corner, skew and insertion per clock, the transitions at the partition
+reset), `make drop-reset` (the locked bench with `eco/channelizer_tb.patch`
+applied to a copy, which reads `DROP_COUNT` while `dig_rst_n` clears the
+count's bits out of step) and `make own-checks` (flat timing across both
+levels at every mode and corner, skew and insertion per clock over every
+flip-flop and SRAM clock pin, the transitions at the partition
 inputs against those its views were written at, grid
 current density, floorplan and chains on the final databases, off-grid
 pins only inside unaltered kit SRAMs at the top, and antennas on the top's
