@@ -222,6 +222,22 @@ and 3.608 ns, against the top's registers at 3.430 to 3.624 ns.
      - PASS, 178 ``DROP_COUNT`` reads around 36 digitizer resets, 4 of them
        in the window where the old FIFO gave a false count
 
+Hand-over
+---------
+
+``make handover HANDOVER_JOBS=6`` and ``make handover-replay
+HANDOVER_JOBS=8`` ran on this build at commit 2b33a3a, which adds only this
+record to the flow inputs of commit 7f0a4b0 (18:21 to 18:27). The hand-over
+holds 36 files with a SHA-256 manifest, and its note is committed as
+``runs/channelizer_route_11_note.md``. The replay timed each level from the
+handed files alone:
+
+.. code-block:: text
+
+   channelizer    func   slow_1p08V_125C_aged  setup   +0.072240  +0.072103    -0.1  PASS
+   channelizer    func   fast_1p32V_m40C       hold    +0.101348  +0.101334    -0.0  PASS
+   handover-replay: PASS (16 figures, worst gap 0.4 ps)
+
 Before and after
 ----------------
 

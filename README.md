@@ -32,8 +32,10 @@ partition was built again from its unchanged RTL, to the same database as
 release 1.1, and ended **SIGNOFF PASS**; the top was built from synthesis
 with the mended RTL, and after its ECO (commit 7f0a4b0) ended **SIGNOFF
 PASS**; every own check passes. The stages ran one by one on that working
-build, not as one `make signoff` from a clean checkout, and no hand-over
-or release was made of it. The figures below come from run
+build, not as one `make signoff` from a clean checkout. `make handover`
+and `make handover-replay` ran on that build at commit 2b33a3a (36 files,
+replay within 0.4 ps); the note is `runs/channelizer_route_11_note.md`. No
+release was made of it. The figures below come from run
 `channelizer_route_11` (commits f537e93 to 7f0a4b0) unless a row names
 another run.
 
@@ -232,7 +234,7 @@ optimistic through the partition outputs. Its page is
 | Four-state reset simulation | no control output unknown | RTL and the final netlists of both levels: AXI4-Lite READY, VALID and responses, each stream's `tvalid`, `tlast`, `tid` and `tdata`, and the partition's `cfg_ack`, known after every reset from X in every register (19,232 at the top, 3,404 in the partition) | `make reset-x`, run `channelizer_route_11` |
 | Cells, whole block | about 73,000 | about 145,000 at synthesis (27,351 a partition, 35,435 top own logic) | both sign-off runs |
 | `DROP_COUNT` around a digitizer reset | the count before the reset, or 0 | every one of 178 reads around 36 resets with the count's clears out of step returned 341 or 0; the FIFO before the mend returned 325, 231, 329 and 364 | `make drop-reset` and `make drop-reset-test`, run `channelizer_route_11` |
-| Hand-over | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, long-life script, one-page note | 36 files with a SHA-256 manifest: SPEF for each extraction corner, SDC of both modes with the budgets resolved, the top's five views at `sg13g2_buf_4`'s transition at each input with derated input constraints, each input's `max_transition` and early and late clock-to-output arcs, the partition's views written the same way; a session of handed files alone meets each level's sign-off setup and hold within 0.4 ps at the aged slow and fresh fast corners in both modes (`make handover-replay`) | `make handover` and `make handover-replay` on the build of run `channelizer_route_10`, at commit f0e91eb |
+| Hand-over | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, long-life script, one-page note | 36 files with a SHA-256 manifest: SPEF for each extraction corner, SDC of both modes with the budgets resolved, the top's five views at `sg13g2_buf_4`'s transition at each input with derated input constraints, each input's `max_transition` and early and late clock-to-output arcs, the partition's views written the same way; a session of handed files alone meets each level's sign-off setup and hold within 0.4 ps at the aged slow and fresh fast corners in both modes (`make handover-replay`) | `make handover` and `make handover-replay` on the build of run `channelizer_route_11`, at commit 2b33a3a |
 
 One item is open in `signoff/pending`: the design has about twice the
 requirements' estimated cell count (`cells-estimate`). The rows
