@@ -248,7 +248,7 @@ not yet a figure to close on. Area is that of cells and SRAMs.
      - 5,485,685 (flow's count, partitions included)
    * - :doc:`channelizer_route_11`
      - both
-     - f537e93 (top), 063068c (partition)
+     - 2aef574 (top), 063068c (partition)
      - the ``DROP_COUNT`` mend on the released outline, working build: partition built again (same database as release 1.1) and SIGNOFF PASS; top from synthesis, first sign-off SIGNOFF FAIL on one clock pin's slew (151.48 ps at ``dig_alive``) and flat skew 0.748 ns with the SRAM pins; ECO sessions added for both, then top SIGNOFF PASS (setup +0.072 ns, hold +0.101 ns) and every own check PASS (flat skew 0.526 ns)
      - 35,435 (with 4 partitions and 3 SRAMs)
      - +0.072 (sign-off)

@@ -3,7 +3,7 @@ The DROP_COUNT mend on the released outline: both levels built again
 
 A new ``build/`` of the released outline, on a checkout of main, built the
 partition from its RTL (unchanged since 063068c) and the top from the RTL of
-commit f537e93, in which ``sample_fifo`` brings the drop count across one
+commit 2aef574, in which ``sample_fifo`` brings the drop count across one
 stage behind the digitizer's alive flag and reads it as 0 while that flag is
 low. The same build holds the top's crossings entries of commit 54d1fd0 and
 flat timing with the SRAM clock pins (commit af77229). The top's first

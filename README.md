@@ -23,7 +23,7 @@ and weighting logic between them.
 ## Status
 
 **The released outline is signed off again on main, with the `DROP_COUNT`
-mend (run `channelizer_route_11`).** Commit f537e93 changes
+mend (run `channelizer_route_11`).** Commit 2aef574 changes
 `rtl/top/sample_fifo.sv` so that a `DROP_COUNT` read around a digitizer
 reset returns only a count that the digitizer side held (the old count or
 0); before it, the reset's uneven clears could hand out any 16-bit value for
@@ -36,7 +36,7 @@ build, not as one `make signoff` from a clean checkout. `make handover`
 and `make handover-replay` ran on that build at commit 2b33a3a (36 files,
 replay within 0.4 ps); the note is `runs/channelizer_route_11_note.md`. No
 release was made of it. The figures below come from run
-`channelizer_route_11` (commits f537e93 to 7f0a4b0) unless a row names
+`channelizer_route_11` (commits 2aef574 to 7f0a4b0) unless a row names
 another run.
 
 **Release 1.1** is commit 316aef2, run `channelizer_route_10`: a whole
@@ -187,7 +187,7 @@ What stands, on a working build of the commits named:
   a clean checkout, the compact hand-over, its integration notes and the
   release page are open.
 - Every compact build above is of the RTL of commit 063068c. The compact
-  top must be built again from the RTL of commit f537e93 (the `DROP_COUNT`
+  top must be built again from the RTL of commit 2aef574 (the `DROP_COUNT`
   mend), whose partition RTL is unchanged; the released top's new ECO
   sessions are not in the compact outline's make file.
 
@@ -462,7 +462,7 @@ the list with run `channelizer_route_10`. Weaknesses and checks left out:
 
 The RTL was frozen at commit 063068c, from which releases 1.0 and 1.1 were
 built: coverage was above 90% at both levels, the bench passed, and the first
-routed pass called for no RTL change. Commit f537e93 changes
+routed pass called for no RTL change. Commit 2aef574 changes
 `rtl/top/sample_fifo.sv` alone, for a `DROP_COUNT` read that could return a
 count never held as `dig_rst_n` falls, with its failing test (`make
 drop-reset`); the partition's RTL is unchanged. Any further RTL change needs
