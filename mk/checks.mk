@@ -63,8 +63,9 @@ flat-timing:
 # Show that flat timing fails on a slow partition clock, a slow partition
 # input, a late SRAM clock pin and a missing SPEF
 # The clock fault must raise skew, insertion and hold TNS, the input fault
-# setup TNS and the SRAM fault skew, each by at least 1 ns and to a FAIL. TNS is compared because the
-# worst path of a design that does not close yet may lie elsewhere.
+# setup TNS and the SRAM fault skew, each by at least 1 ns and to a FAIL. TNS
+# is compared because the worst path of a design that does not close yet may
+# lie elsewhere.
 # The input fault is 1e7 ohms: at 1e6 ohms it added 3.87 ns to bin_valid on
 # the layouts of run channelizer_route_5, whose path then still met by
 # 1.997 ns at the fast corner, so the faulty design was not faulty.

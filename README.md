@@ -298,6 +298,19 @@ the list with run `channelizer_route_10`. Weaknesses and checks left out:
   `eco_hold.tcl` onto it would change an input of the partition's ECO stage
   and call for its build and sign-off again. `eco_load_slew_fix.tcl` has not
   run since it moved onto the shared procedure.
+- The ECO's clock steps mend on the routed database what the clock tree
+  step causes: `post_cts.tcl` balances each partition alone, one buffer at
+  a time, and `eco_clock_buffers.tcl` evens the counts out afterwards. The
+  cause belongs mended in `post_cts.tcl`, but that script is an input of
+  both levels' clock tree stages, so the change waits for the next build
+  of both levels. `eco_clock_buffers.tcl` also legalizes, routes and writes
+  the database when it has nothing to change, where `eco_load_slew_fix.tcl`
+  stops early, and its pin list reader and `eco_clock_slew.tcl`'s report
+  parser repeat the shape of `eco_load_slew_fix.tcl`'s and
+  `eco_load_slew.tcl`'s (about ten lines each). Changing any of them would
+  change a hashed input of the top's ECO and leave the signed-off database
+  of run `channelizer_route_11` stale against the commit, so they wait for
+  that same next build.
 - The `DROP_COUNT` test forces bits inside `dut`, which the sign-off bench
   may not, so it runs as `make drop-reset` beside that bench: sign-off's
   coverage and mutants do not count it, and it runs on the RTL only, not on
