@@ -132,9 +132,10 @@ RTL agree bit for bit.
 ``rnd(v, n)`` adds ``2**(n-1)`` to the integer ``v`` and shifts it right
 arithmetically by ``n`` (half rounds up). ``rnd(v, 0)`` is ``v``.
 ``sat(v)`` limits ``v`` to -32768 to 32767. Each saturation that changes a
-value of a valid sample sets the overflow flag of its level. This includes the
-inverse FFT outputs that the overlap drop later discards, and the weighted
-bins of all four channels.
+value of a valid sample sets the overflow flag of its level, whether it
+changes the real part, the imaginary part or both. This includes the inverse
+FFT outputs that the overlap drop later discards, and the weighted bins of all
+four channels.
 
 Twiddle factors are 16-bit. ``q(x)`` is ``floor(32768 * x + 0.5)``, limited to
 -32768 to 32767. A complex product of a sample ``a`` and a twiddle ``w`` is
@@ -277,6 +278,8 @@ Addresses are word aligned; bits 1:0 are ignored.
   stays high until BREADY.
 * A read is accepted when ARVALID is high. ARREADY is high for one cycle.
   RVALID follows with the data and stays high until RREADY.
+* An access presented while a response waits for BREADY or RREADY is
+  accepted only after that handshake.
 * When a read and a write are both waiting as the slave becomes idle, the read
   is accepted first. This also holds when both wait for ``STATUS.CORE_RESET``
   to fall. An access that waits for ``STATUS.CORE_RESET`` does not hold back
@@ -302,10 +305,12 @@ When the core side sees ``rst_n`` low, ``STATUS.CORE_RESET`` rises at once and
 the partitions and the top's core registers enter reset 4 ``clk`` cycles
 later. In those cycles no target starts or finishes an access. An access that
 its target completed before the warning is answered OKAY. An access that was
-accepted but not completed is answered SLVERR and has no effect. The
-partitions may send up to 4 further output transfers in those cycles; they
-are the correct continuation of the block in progress. ``STATUS.CORE_RESET``
-falls 1 ``clk`` cycle after the partitions leave reset.
+accepted but not completed is answered SLVERR and has no effect. For an
+access accepted before ``STATUS.CORE_RESET`` rose, either answer is given
+(BVALID or RVALID rises) no later than 4 ``s_axi_aclk`` cycles after ``rst_n``
+falls. The partitions may send up to 4 further output transfers in those
+cycles; they are the correct continuation of the block in progress.
+``STATUS.CORE_RESET`` falls 1 ``clk`` cycle after the partitions leave reset.
 
 Register map
 ------------

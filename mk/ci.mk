@@ -74,7 +74,7 @@ ci-early: place-channel_group synth-channelizer
 	cd $(ROOT) && signoff run signoff/channel_group.toml -D outline=$(DIE_OUTLINE) --early $(CI_RESULTS)/3_place.odb -j $(NUM_THREADS) --out $(CI_OUT)/early_channel_group
 	cd $(ROOT) && signoff run signoff/channelizer.toml -D outline=$(DIE_OUTLINE) --early $(FLOW_WORK)/results/ihp-sg13g2/channelizer/base/1_2_yosys.v -j $(NUM_THREADS) --out $(CI_OUT)/early_channelizer
 
-ci: model-test cases longlife longlife-test handover-note-test view-transitions-test ci-function reset-x-rtl reset-x-test drop-reset drop-reset-test ci-gate ci-gate-faults ci-floorplan ci-floorplan-compact ci-early
+ci: model-test cases longlife longlife-test handover-note-test view-transitions-test ci-function reset-x-rtl reset-x-test drop-reset drop-reset-test port-tests port-tests-faults ci-gate ci-gate-faults ci-floorplan ci-floorplan-compact ci-early
 	@echo "ci: every step passed"
 
 HELP_TARGETS += ci ci-gate ci-gate-faults ci-floorplan ci-floorplan-compact ci-function ci-early

@@ -36,7 +36,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-channel_group eco-channelizer || { echo "signoff: the partition's sign-off or the top's build failed"; status=1; }; \
 	$(MAKE) --no-print-directory -k -j2 signoff-channelizer antenna-strict-top || { echo "signoff: the top's sign-off or antenna-strict failed"; status=1; }; \
-	for target in scan-shift reset-x drop-reset; do \
+	for target in scan-shift reset-x drop-reset port-tests; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out antenna-strict,$(OWN_CHECKS))" || { echo "signoff: own-checks failed"; status=1; }; \

@@ -150,6 +150,69 @@ def case_saturation():
     return samples, weights, settings
 
 
+class ClipRecorder(model.FixedPoint):
+    """Fixed-point arithmetic that names each kind of result that clipped."""
+
+    def __init__(self):
+        super().__init__()
+        self.clips = set()
+
+    def note(self, kind, value):
+        outside = (value < model.SAMPLE_MIN) | (value > model.SAMPLE_MAX)
+        for column, part in enumerate(("re", "im")):
+            if np.any(outside[:, column]):
+                self.clips.add(f"{kind} {part}")
+
+    def butterfly(self, a, b, shift):
+        self.note("sum", model.rnd(a + b, shift))
+        self.note("difference", model.rnd(a - b, shift))
+        return super().butterfly(a, b, shift)
+
+    def clipped(self, kind, step, *args):
+        before = self.overflow
+        self.overflow = False
+        result = step(*args)
+        if self.overflow:
+            self.clips.add(kind)
+        self.overflow = self.overflow or before
+        return result
+
+    def multiply(self, value, twiddles):
+        return self.clipped("product", super().multiply, value, twiddles)
+
+    def weight(self, value, gains):
+        return self.clipped("weight", super().weight, value, gains)
+
+
+def case_imaginary_clip():
+    blocks = 2
+
+    # A constant Q at 20000 clips the imaginary part of every first-stage sum of the
+    # forward FFT and nothing else: the differences are 0, and the later stages halve
+    samples = np.zeros((sample_count(blocks), 2), dtype=np.int64)
+    samples[:, 1] = 20000
+    weights = np.full((model.PARTITIONS, model.WEIGHT_WORDS), 16384, dtype=np.int64)
+    settings = [model.BlockSettings(0xFE, (0x1F,) * 4)] * blocks
+
+    # Refuse the case unless it clips as described
+    for k in range(blocks):
+        block = samples[model.BLOCK_STEP * k:model.BLOCK_STEP * k + model.FFT_POINTS]
+        forward = ClipRecorder()
+        bins, _ = model.forward_fft(block, settings[k].fft_shift, forward)
+        if forward.clips != {"sum im"}:
+            raise SystemExit(f"imaginary_clip: block {k} clips {sorted(forward.clips)}, expected sum im alone")
+        spectrum = model.natural_order(bins)
+        for channel in range(model.CHANNELS):
+            partition = channel // model.CHANNELS_PER_PARTITION
+            arith = ClipRecorder()
+            gains = model.channel_gains(weights, channel, settings[k].page[partition])
+            frame, _ = model.weight_bins(spectrum, channel, gains, arith)
+            model.inverse_fft(frame, settings[k].ifft_shift[partition], arith)
+            if arith.overflow:
+                raise SystemExit(f"imaginary_clip: channel {channel} of block {k} clips")
+    return samples, weights, settings
+
+
 def case_settings():
     rng = np.random.RandomState(105)
     samples = noise(rng, sample_count(6), 3000)
@@ -174,6 +237,7 @@ CASES = {
     "saturation": case_saturation,
     "settings": case_settings,
     "workload": case_workload,
+    "imaginary_clip": case_imaginary_clip,
 }
 
 
@@ -224,7 +288,7 @@ digits (tlast in bit 36, tid in bits 35:32). ``counts.hex`` holds the number of
 samples, of blocks and of transfers per stream, and the final overflow flags
 (bit 0 the forward FFT, bit 1 + p partition p), one value a line.
 
-Eleven folders hold inputs for the project's own checks instead, written by
+Thirteen folders hold inputs for the project's own checks instead, written by
 hand or by the scripts named below. ``ci_checks/`` has the constraint files
 that the CI placement gate must refuse, and ``check_floorplan/`` the database
 edits that the floorplan check must refuse. ``flat_timing/`` and
@@ -248,7 +312,12 @@ and below them, for ``make view-transitions-test``, and
 whose ``tvalid`` flop has no reset, for ``make reset-x-netlist-test``.
 ``handover_replay/make_cases.py`` writes copies of a handed SDC without the
 budget of the worst setup path's port, and with a line that sources a file,
-for ``make handover-replay-test``.
+for ``make handover-replay-test``. ``drop_reset/unguarded_count.patch``
+removes the guard of the digitizer's drop count from a copy of the RTL, for
+``make drop-reset-test``. Each patch in ``port_faults/`` makes a one-line
+fault in a copy of the RTL, and ``port_faults/faults.txt`` names the port
+test that must fail on it and the text of its first error, for ``make
+port-tests-faults``.
 """
 
 

@@ -431,7 +431,7 @@ def test_committed_case_matches_model(name):
         assert widths == {10}
         assert words == [(t.tlast << 36) | (t.tid << 32) | t.tdata for t in stream]
 
-    expected_flags = {"overflow": 0b01101, "saturation": 0b10110}.get(name, 0)
+    expected_flags = {"overflow": 0b01101, "saturation": 0b10110, "imaginary_clip": 0b00001}.get(name, 0)
     print(f"{name}: {len(samples)} samples, {blocks} blocks, flags {flags:05b}")
     assert flags == expected_flags
 
@@ -452,3 +452,33 @@ def test_impulse_case_meets_overlap_save():
             reference = linear_filter(samples, gains, channel, times)
             assert np.max(np.abs(as_complex(mine) - reference)) <= ROUNDING_LSB
             assert np.max(np.abs(reference)) > 500
+
+
+def clipped_terms(block, shift):
+    arith = gen_cases.ClipRecorder()
+    model.forward_fft(block, shift, arith)
+    return arith.clips
+
+
+def test_clip_recorder_names_the_clipped_term():
+    # A constant Q clips first-stage sums, a step in I first-stage differences, each in one part
+    block = np.zeros((model.FFT_POINTS, 2), dtype=np.int64)
+    block[:, 1] = 20000
+    assert clipped_terms(block, 0xFE) == {"sum im"}
+    block[:, 1] = 10000
+    assert clipped_terms(block, 0xFE) == set()
+
+    block = np.zeros((model.FFT_POINTS, 2), dtype=np.int64)
+    block[:128, 0] = 20000
+    block[128:, 0] = -20000
+    assert clipped_terms(block, 0xFE) == {"difference re"}
+
+
+def test_imaginary_clip_case_is_refused_unless_it_clips_as_described(monkeypatch):
+    samples, _, _ = gen_cases.case_imaginary_clip()
+    assert np.all(samples[:, 1] == 20000) and np.all(samples[:, 0] == 0)
+
+    # With the sums' clips no longer named, the generator must refuse to write the case
+    monkeypatch.setattr(gen_cases.ClipRecorder, "butterfly", model.FixedPoint.butterfly)
+    with pytest.raises(SystemExit, match="expected sum im alone"):
+        gen_cases.case_imaginary_clip()

@@ -39,6 +39,17 @@ release was made of it. The figures below come from run
 `channelizer_route_11` (commits 2aef574 to 7f0a4b0) unless a row names
 another run.
 
+**Port tests.** Three one-line faults of the RTL passed every test in CI:
+the forward FFT's flag losing a clip of a sum's imaginary part alone, the
+AXI4-Lite slave going idle before a response's handshake, and the slave
+leaving an access pending at `rst_n` unanswered until after the reset.
+`make port-tests` adds a test for each on the patched copy of the locked
+bench (`axi_pending`, `reset_pending`, and the case `imaginary_clip`
+written by `model/gen_cases.py`), at the ports alone, and `make
+port-tests-faults` shows each failing on its fault; CI runs both. The RTL
+is unchanged, so the layout figures below still stand; the port tests'
+figures come from the commit that adds them.
+
 **Release 1.1** is commit 316aef2, run `channelizer_route_10`: a whole
 `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 7147fda,
 every step passed, with the RTL of commit 063068c. Its `DROP_COUNT` has the
@@ -234,6 +245,7 @@ optimistic through the partition outputs. Its page is
 | Four-state reset simulation | no control output unknown | RTL and the final netlists of both levels: AXI4-Lite READY, VALID and responses, each stream's `tvalid`, `tlast`, `tid` and `tdata`, and the partition's `cfg_ack`, known after every reset from X in every register (19,232 at the top, 3,404 in the partition) | `make reset-x`, run `channelizer_route_11` |
 | Cells, whole block | about 73,000 | about 145,000 at synthesis (27,351 a partition, 35,435 top own logic) | both sign-off runs |
 | `DROP_COUNT` around a digitizer reset | the count before the reset, or 0 | every one of 178 reads around 36 resets with the count's clears out of step returned 341 or 0; the FIFO before the mend returned 325, 231, 329 and 364 | `make drop-reset` and `make drop-reset-test`, run `channelizer_route_11` |
+| One access at a time, the answer to an access pending at `rst_n`, a clip of one part alone | the interface specification: an access presented behind a waiting response is accepted after its handshake; an access pending at the reset warning is answered SLVERR, with no effect, no later than 4 `s_axi_aclk` cycles after `rst_n` falls; any saturation sets its level's flag | 8 accesses (read or write behind read or write, `SCRATCH` and a partition `WEIGHT`) held 24 cycles behind a waiting response, none accepted early; 16 partition `WEIGHT` accesses at `rst_n`: 8 answered SLVERR (VALID 24.5 to 33.0 ns after the fall, the reads returned 0, the writes had no effect) and 8 OKAY; `FFT_STATUS.OVERFLOW` set by the `imaginary_clip` case and no partition flag. Each test fails on its one-line fault | `make port-tests` and `make port-tests-faults` on the RTL of run `channelizer_route_11` |
 | Hand-over | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, long-life script, one-page note | 36 files with a SHA-256 manifest: SPEF for each extraction corner, SDC of both modes with the budgets resolved, the top's five views at `sg13g2_buf_4`'s transition at each input with derated input constraints, each input's `max_transition` and early and late clock-to-output arcs, the partition's views written the same way; a session of handed files alone meets each level's sign-off setup and hold within 0.4 ps at the aged slow and fresh fast corners in both modes (`make handover-replay`) | `make handover` and `make handover-replay` on the build of run `channelizer_route_11`, at commit 2b33a3a |
 
 One item is open in `signoff/pending`: the design has about twice the
@@ -317,6 +329,18 @@ the list with run `channelizer_route_10`. Weaknesses and checks left out:
   the netlists. It holds the count's bits, and in one round the alive flag,
   for one `clk` edge; a spread of the reset's clears over more than one
   `clk` period is outside what the mend covers or the test models.
+- The port tests (`make port-tests`) run on the patched copy of the locked
+  bench, since sign-off's bench has its twelve runs and may not be edited:
+  sign-off's coverage and mutants do not count them, and they run on the
+  RTL only, not on the netlists. The overflow flags are read at the end of
+  a case, so a fault that drops one term of a flag shows only in a case
+  where that term alone clips at that level; `imaginary_clip` is such a
+  case for the imaginary part of the forward FFT's sums, and no case was
+  checked for the other three terms of the butterflies or for the
+  partitions' inverse FFT. `reset_pending` reaches an access still pending
+  at `rst_n` through a `WEIGHT` access that waits behind the datapath's
+  weight reads at the stream positions it picks, and fails if none is
+  answered SLVERR.
 - `eco_clock_buffers.tcl` evens out the partitions' balancing buffers by
   count, not by measured arrival, and the nets ahead of the two buffers it
   added stay on the default rule with the partition pins' antenna diodes,
@@ -546,7 +570,9 @@ targets (`ci-floorplan-compact`), and runs
 `signoff run --early` on the placed partition and on the top's synthesized
 netlist. It also builds the digitizer reset test (`make drop-reset`) and
 shows it failing on the FIFO without the drop count's guard (`make
-drop-reset-test`), and shows the floorplan check failing when make is given
+drop-reset-test`), runs the port tests (`make port-tests`) and shows each
+failing on its one-line fault of the RTL (`make port-tests-faults`, the
+faults in `tests/cases/port_faults/`), and shows the floorplan check failing when make is given
 `MAX_ROUTING_LAYER=TopMetal1`, since the check reads the layer from the
 partition's flow configuration. A whole CI run took 23 minutes on clean clones at commits
 294538a and eee1f9b (`.ci/run` with an empty HOME and no other environment
@@ -578,7 +604,8 @@ levels with the kit's cell and SRAM models; `make reset-x-netlist-test`
 shows the netlist runs failing on a partition whose `tvalid` flop has no
 reset), `make drop-reset` (the locked bench with `eco/channelizer_tb.patch`
 applied to a copy, which reads `DROP_COUNT` while `dig_rst_n` clears the
-count's bits out of step) and `make own-checks` (flat timing across both
+count's bits out of step), `make port-tests` (the same patched bench) and
+`make own-checks` (flat timing across both
 levels at every mode and corner, skew and insertion per clock over every
 flip-flop and SRAM clock pin, the transitions at the partition
 inputs against those its views were written at, grid
