@@ -39,16 +39,16 @@ release was made of it. The figures below come from run
 `channelizer_route_11` (commits 2aef574 to 7f0a4b0) unless a row names
 another run.
 
-**Port tests.** Three one-line faults of the RTL passed every test in CI:
-the forward FFT's flag losing a clip of a sum's imaginary part alone, the
-AXI4-Lite slave going idle before a response's handshake, and the slave
-leaving an access pending at `rst_n` unanswered until after the reset.
-`make port-tests` adds a test for each on the patched copy of the locked
-bench (`axi_pending`, `reset_pending`, and the case `imaginary_clip`
-written by `model/gen_cases.py`), at the ports alone, and `make
-port-tests-faults` shows each failing on its fault; CI runs both. The RTL
-is unchanged, so the layout figures below still stand; the port tests'
-figures come from the commit that adds them.
+**Port tests.** `make port-tests` runs three tests at the ports on the
+patched copy of the locked bench: `axi_pending` (an access presented
+behind a waiting response is accepted only after its handshake),
+`reset_pending` (an access pending at `rst_n` is answered SLVERR within 4
+`s_axi_aclk` cycles and has no effect) and the case `imaginary_clip`
+(written by `model/gen_cases.py`: the forward FFT's flag rises on a clip of
+the imaginary part of its sums alone). `make port-tests-faults` shows each
+failing on a one-line fault of the RTL (`tests/cases/port_faults/`); CI
+runs both. The RTL is that of run `channelizer_route_11`, so the layout
+figures below stand; the port tests' figures come from commit 1894f0e.
 
 **Release 1.1** is commit 316aef2, run `channelizer_route_10`: a whole
 `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 7147fda,
