@@ -593,8 +593,9 @@ minutes at commit fead448 and 50 minutes at commit 9732693, each held to
 four cores at the lowest priority beside the compact outline's flow and
 sign-off runs, and 32 minutes at commit 54d1fd0 held to four cores at
 the lowest priority beside run `channelizer_route_11`'s top flow, and 22
-minutes at commit 2b33a3a, beside that run's hand-over; the commits after
-2b33a3a change only records and documents.
+minutes at commit 2b33a3a, beside that run's hand-over, and 29 minutes at
+commit 1894f0e, which adds the port tests, with no other run beside it; the
+commits after 1894f0e change only the README.
 
 `make signoff` builds both levels to GDS through their ECO, runs the whole
 `signoff run` of the partition beside the top's build and then that of the
