@@ -1,6 +1,6 @@
 --- a/tb/channelizer_tb.sv
 +++ b/tb/channelizer_tb.sv
-@@ -2259,6 +2259,426 @@
+@@ -2259,6 +2259,419 @@
      check_flags(flags_expected, "at the end");
    endtask
  
@@ -163,6 +163,27 @@
 +    return write ? string'("write") : string'("read");
 +  endfunction
 +
++  // Send a write or a read, and take its response, with the bench's tasks
++  task automatic axi_send(input bit write, input logic [15:0] address, input logic [31:0] data,
++                          output int status);
++    longint accepted;
++    if (write) begin
++      axi_send_write(address, data, status, accepted);
++    end else begin
++      axi_send_read(address, status, accepted);
++    end
++  endtask
++
++  task automatic axi_take(input bit write, output logic [31:0] data, output logic [1:0] response,
++                          output int status);
++    data = '0;
++    if (write) begin
++      axi_take_write_response(response, status);
++    end else begin
++      axi_take_read_data(data, response, status);
++    end
++  endtask
++
 +  task automatic pending_access(input bit first_write, input bit second_write, input bit core);
 +    logic [15:0] address;
 +    logic [31:0] mask;
@@ -173,7 +194,6 @@
 +    logic [31:0] second_read;
 +    logic [1:0] response;
 +    int status;
-+    longint accepted;
 +    bit answered;
 +    string name;
 +
@@ -187,11 +207,7 @@
 +    reg_write(address, old_value);
 +
 +    bus_acquire();
-+    if (first_write) begin
-+      axi_send_write(address, first_data, status, accepted);
-+    end else begin
-+      axi_send_read(address, status, accepted);
-+    end
++    axi_send(first_write, address, first_data, status);
 +    if (status != AXI_DONE) begin
 +      fail($sformatf("%s: the first access was not accepted", name));
 +    end
@@ -222,28 +238,16 @@
 +    end
 +
 +    // Take the first response, then the second access is accepted
-+    if (first_write) begin
-+      axi_take_write_response(response, status);
-+    end else begin
-+      axi_take_read_data(first_read, response, status);
-+    end
++    axi_take(first_write, first_read, response, status);
 +    if (status != AXI_DONE || response != RESP_OKAY) begin
 +      fail($sformatf("%s: the first access answered %s", name,
 +                     status == AXI_DONE ? response_text(response) : status_text(status)));
 +    end
-+    if (second_write) begin
-+      axi_send_write(address, second_data, status, accepted);
-+    end else begin
-+      axi_send_read(address, status, accepted);
-+    end
++    axi_send(second_write, address, second_data, status);
 +    if (status != AXI_DONE) begin
 +      fail($sformatf("%s: the second access was not accepted after the first's response", name));
 +    end else begin
-+      if (second_write) begin
-+        axi_take_write_response(response, status);
-+      end else begin
-+        axi_take_read_data(second_read, response, status);
-+      end
++      axi_take(second_write, second_read, response, status);
 +      if (status != AXI_DONE || response != RESP_OKAY) begin
 +        fail($sformatf("%s: the second access answered %s", name,
 +                       status == AXI_DONE ? response_text(response) : status_text(status)));
@@ -317,7 +321,6 @@
 +    logic [31:0] data;
 +    logic [1:0] response;
 +    int status;
-+    longint accepted;
 +    int fed;
 +    realtime waited_ns;
 +    string name;
@@ -333,22 +336,12 @@
 +    reset_answer_write = write;
 +    reset_answer_time = -1.0;
 +    reset_answer_watch = 1'b1;
-+    if (write) begin
-+      axi_send_write(weight_address(group, index), {16'd0, new_value}, status, accepted);
-+    end else begin
-+      axi_send_read(weight_address(group, index), status, accepted);
-+    end
++    axi_send(write, weight_address(group, index), {16'd0, new_value}, status);
 +    if (status != AXI_DONE) begin
 +      fail($sformatf("%s: not accepted", name));
 +    end
 +    fork
-+      begin
-+        if (write) begin
-+          axi_take_write_response(response, status);
-+        end else begin
-+          axi_take_read_data(data, response, status);
-+        end
-+      end
++      axi_take(write, data, response, status);
 +      begin
 +        repeat (delay) core_step();
 +        core_reset_pulse(RESET_PENDING_LENGTH, fed);
@@ -427,7 +420,7 @@
    // Verdict
  
    task automatic finish_run();
-@@ -2304,6 +2724,10 @@
+@@ -2304,6 +2717,10 @@
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_random": run_reset_random();

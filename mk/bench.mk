@@ -99,26 +99,6 @@ drop-reset: $(PATCHED_WORK)/rtl/obj/bench
 	@$(MAKE) --no-print-directory patched-run PATCHED_DIR=$(PATCHED_WORK)/rtl PATCHED_TEST=drop_reset \
 		PATCHED_SHOW='reads around dig_rst_n'
 
-# Show that the test fails on the FIFO without the count's guard
-DROP_RESET_FAULT = $(ROOT)/tests/cases/drop_reset/unguarded_count.patch
-DROP_RESET_FAULT_FIFO = $(PATCHED_WORK)/unguarded/sample_fifo.sv
-DROP_RESET_FAULT_RTL = $(filter-out %/sample_fifo.sv,$(BENCH_RTL)) $(DROP_RESET_FAULT_FIFO)
-
-$(DROP_RESET_FAULT_FIFO): $(ROOT)/rtl/top/sample_fifo.sv $(DROP_RESET_FAULT)
-	@mkdir -p $(dir $@)
-	patch -s -o $@.part $(ROOT)/rtl/top/sample_fifo.sv $(DROP_RESET_FAULT) && mv $@.part $@
-
-$(PATCHED_WORK)/unguarded/obj/bench: $(PATCHED_BENCH) $(DROP_RESET_FAULT_RTL) $(BENCH_MODELS)
-	$(call patched_build,$(DROP_RESET_FAULT_RTL),$(PATCHED_WORK)/unguarded)
-
-drop-reset-test: $(PATCHED_WORK)/unguarded/obj/bench
-	@if $(MAKE) --no-print-directory patched-run PATCHED_DIR=$(PATCHED_WORK)/unguarded PATCHED_TEST=drop_reset \
-		PATCHED_SHOW='reads around dig_rst_n'; then \
-	  echo "drop-reset-test: the test passed on the unguarded count"; exit 1; \
-	fi; \
-	grep -q '^ERROR' $(PATCHED_WORK)/unguarded/run.drop_reset.log || { echo "drop-reset-test: no ERROR line"; exit 1; }; \
-	echo "drop-reset-test: the test fails on the unguarded count, as it must"
-
 # Port tests: one access at a time, the answer to an access pending at
 # rst_n, and the forward FFT's flag on a clip of a sum's imaginary part alone
 port-tests: $(PATCHED_WORK)/rtl/obj/bench
@@ -127,40 +107,55 @@ port-tests: $(PATCHED_WORK)/rtl/obj/bench
 		PATCHED_SHOW='accesses|answered SLVERR, [0-9]+ OKAY|checked against flags' || failed=1; \
 	done; exit $$failed
 
-# Show that each port test fails on the one-line fault of the RTL that it is
-# there for. tests/cases/port_faults/faults.txt names, a line each, the fault
-# (a patch in that folder, which names the file it changes), the test, and
-# the text that the test's first ERROR line must hold.
-PORT_FAULT_DIR = $(ROOT)/tests/cases/port_faults
-PORT_FAULT_TABLE = $(PORT_FAULT_DIR)/faults.txt
-PORT_FAULT_NAMES = $(shell awk '!/^#/ && NF { print $$1 }' $(PORT_FAULT_TABLE))
-port_fault_file = $(shell sed -n '1s|^--- a/||p' $(PORT_FAULT_DIR)/$(1).patch)
-port_fault_rtl = $(filter-out $(ROOT)/$(call port_fault_file,$(1)),$(BENCH_RTL)) \
-	$(PATCHED_WORK)/$(1)/$(notdir $(call port_fault_file,$(1)))
+# Faults of the RTL for the patched bench's tests
+# tests/cases/faults.txt names, a line each, a patch under tests/cases (which
+# names the RTL file it changes), the test that must fail on the RTL so
+# changed, and the text that the test's first ERROR line must hold. Each
+# fault's bench is built in a folder named after its patch.
+FAULT_TABLE = $(ROOT)/tests/cases/faults.txt
+FAULT_PATCHES = $(shell awk '!/^\#/ && NF { print $$1 }' $(FAULT_TABLE))
+fault_name = $(basename $(notdir $(1)))
+fault_file = $(shell sed -n '/^--- a\//{s|^--- a/||p;q;}' $(ROOT)/tests/cases/$(1))
+fault_rtl = $(filter-out $(ROOT)/$(call fault_file,$(1)),$(BENCH_RTL)) \
+	$(PATCHED_WORK)/$(call fault_name,$(1))/$(notdir $(call fault_file,$(1)))
 
-define port_fault_rules
-$(PATCHED_WORK)/$(1)/$(notdir $(call port_fault_file,$(1))): $(ROOT)/$(call port_fault_file,$(1)) $(PORT_FAULT_DIR)/$(1).patch
+define fault_rules
+$(PATCHED_WORK)/$(call fault_name,$(1))/$(notdir $(call fault_file,$(1))): $(ROOT)/$(call fault_file,$(1)) $(ROOT)/tests/cases/$(1)
 	@mkdir -p $$(dir $$@)
-	patch -s -o $$@.part $(ROOT)/$(call port_fault_file,$(1)) $(PORT_FAULT_DIR)/$(1).patch && mv $$@.part $$@
+	patch -s -o $$@.part $(ROOT)/$(call fault_file,$(1)) $(ROOT)/tests/cases/$(1) && mv $$@.part $$@
 
-$(PATCHED_WORK)/$(1)/obj/bench: $(PATCHED_BENCH) $(call port_fault_rtl,$(1)) $(BENCH_MODELS)
-	$$(call patched_build,$(call port_fault_rtl,$(1)),$(PATCHED_WORK)/$(1))
+$(PATCHED_WORK)/$(call fault_name,$(1))/obj/bench: $(PATCHED_BENCH) $(call fault_rtl,$(1)) $(BENCH_MODELS)
+	$$(call patched_build,$(call fault_rtl,$(1)),$(PATCHED_WORK)/$(call fault_name,$(1)))
 endef
-$(foreach fault,$(PORT_FAULT_NAMES),$(eval $(call port_fault_rules,$(fault))))
+$(foreach patch,$(FAULT_PATCHES),$(eval $(call fault_rules,$(patch))))
 
-port-tests-faults: $(foreach fault,$(PORT_FAULT_NAMES),$(PATCHED_WORK)/$(fault)/obj/bench)
-	@test -n "$(PORT_FAULT_NAMES)" || { echo "port-tests-faults: no fault in $(PORT_FAULT_TABLE)"; exit 1; }
-	@awk '!/^#/ && NF' $(PORT_FAULT_TABLE) | while read -r fault test expected; do \
-	  if [ -z "$$expected" ]; then echo "port-tests-faults: unreadable line for $$fault"; exit 1; fi; \
+# Run the table's rows whose test is in FAULT_TESTS; each test must fail, on
+# an ERROR line with its row's text, and at least one row must be run
+FAULT_SELECTED = $(shell awk -v tests=" $(FAULT_TESTS) " '!/^\#/ && NF && index(tests, " " $$2 " ") { print $$1 }' $(FAULT_TABLE))
+
+fault-runs: $(foreach patch,$(FAULT_SELECTED),$(PATCHED_WORK)/$(call fault_name,$(patch))/obj/bench)
+	@awk '!/^#/ && NF' $(FAULT_TABLE) | { runs=0; while read -r patch test expected; do \
+	  case " $(FAULT_TESTS) " in *" $$test "*) ;; *) continue;; esac; \
+	  if [ -z "$$expected" ]; then echo "$(FAULT_TARGET): unreadable line for $$patch"; exit 1; fi; \
+	  fault=$$(basename $$patch .patch); runs=$$((runs + 1)); \
 	  if $(MAKE) --no-print-directory patched-run PATCHED_DIR=$(PATCHED_WORK)/$$fault PATCHED_TEST=$$test < /dev/null; then \
-	    echo "port-tests-faults: $$test passed on fault $$fault"; exit 1; \
+	    echo "$(FAULT_TARGET): $$test passed on fault $$fault"; exit 1; \
 	  fi; \
 	  first=$$(grep -m 1 '^ERROR' $(PATCHED_WORK)/$$fault/run.$$test.log); \
 	  case "$$first" in \
-	    *"$$expected"*) echo "port-tests-faults: $$test fails on fault $$fault, as it must";; \
-	    *) echo "port-tests-faults: $$test on fault $$fault failed without '$$expected'"; exit 1;; \
+	    *"$$expected"*) echo "$(FAULT_TARGET): $$test fails on fault $$fault, as it must";; \
+	    *) echo "$(FAULT_TARGET): $$test on fault $$fault failed without '$$expected'"; exit 1;; \
 	  esac; \
-	done
+	done; \
+	[ $$runs -gt 0 ] || { echo "$(FAULT_TARGET): no row of $(FAULT_TABLE) for $(FAULT_TESTS)"; exit 1; }; }
 
-.PHONY: patched-run drop-reset drop-reset-test port-tests port-tests-faults
+# Show that the digitizer reset test fails on the FIFO without the count's guard
+drop-reset-test:
+	@$(MAKE) --no-print-directory fault-runs FAULT_TESTS=drop_reset FAULT_TARGET=$@
+
+# Show that each port test fails on the one-line fault of the RTL that it is there for
+port-tests-faults:
+	@$(MAKE) --no-print-directory fault-runs FAULT_TESTS="$(PORT_TESTS)" FAULT_TARGET=$@
+
+.PHONY: patched-run fault-runs drop-reset drop-reset-test port-tests port-tests-faults
 HELP_TARGETS += drop-reset drop-reset-test port-tests port-tests-faults

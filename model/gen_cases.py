@@ -168,20 +168,14 @@ class ClipRecorder(model.FixedPoint):
         self.note("difference", model.rnd(a - b, shift))
         return super().butterfly(a, b, shift)
 
-    def clipped(self, kind, step, *args):
+    def multiply(self, value, twiddles):
         before = self.overflow
         self.overflow = False
-        result = step(*args)
+        product = super().multiply(value, twiddles)
         if self.overflow:
-            self.clips.add(kind)
+            self.clips.add("product")
         self.overflow = self.overflow or before
-        return result
-
-    def multiply(self, value, twiddles):
-        return self.clipped("product", super().multiply, value, twiddles)
-
-    def weight(self, value, gains):
-        return self.clipped("weight", super().weight, value, gains)
+        return product
 
 
 def case_imaginary_clip():
@@ -194,22 +188,14 @@ def case_imaginary_clip():
     weights = np.full((model.PARTITIONS, model.WEIGHT_WORDS), 16384, dtype=np.int64)
     settings = [model.BlockSettings(0xFE, (0x1F,) * 4)] * blocks
 
-    # Refuse the case unless it clips as described
+    # Refuse the case unless the forward FFT clips as described; the partitions'
+    # flags stay clear, as the committed case's flags show (model/test_model.py)
     for k in range(blocks):
         block = samples[model.BLOCK_STEP * k:model.BLOCK_STEP * k + model.FFT_POINTS]
         forward = ClipRecorder()
-        bins, _ = model.forward_fft(block, settings[k].fft_shift, forward)
+        model.forward_fft(block, settings[k].fft_shift, forward)
         if forward.clips != {"sum im"}:
             raise SystemExit(f"imaginary_clip: block {k} clips {sorted(forward.clips)}, expected sum im alone")
-        spectrum = model.natural_order(bins)
-        for channel in range(model.CHANNELS):
-            partition = channel // model.CHANNELS_PER_PARTITION
-            arith = ClipRecorder()
-            gains = model.channel_gains(weights, channel, settings[k].page[partition])
-            frame, _ = model.weight_bins(spectrum, channel, gains, arith)
-            model.inverse_fft(frame, settings[k].ifft_shift[partition], arith)
-            if arith.overflow:
-                raise SystemExit(f"imaginary_clip: channel {channel} of block {k} clips")
     return samples, weights, settings
 
 
@@ -314,10 +300,10 @@ whose ``tvalid`` flop has no reset, for ``make reset-x-netlist-test``.
 budget of the worst setup path's port, and with a line that sources a file,
 for ``make handover-replay-test``. ``drop_reset/unguarded_count.patch``
 removes the guard of the digitizer's drop count from a copy of the RTL, for
-``make drop-reset-test``. Each patch in ``port_faults/`` makes a one-line
-fault in a copy of the RTL, and ``port_faults/faults.txt`` names the port
-test that must fail on it and the text of its first error, for ``make
-port-tests-faults``.
+``make drop-reset-test``, and each patch in ``port_faults/`` makes a
+one-line fault in a copy of the RTL, for ``make port-tests-faults``.
+``faults.txt`` names each of these patches with the test that must fail on
+it and the text of that test's first error.
 """
 
 

@@ -572,7 +572,8 @@ netlist. It also builds the digitizer reset test (`make drop-reset`) and
 shows it failing on the FIFO without the drop count's guard (`make
 drop-reset-test`), runs the port tests (`make port-tests`) and shows each
 failing on its one-line fault of the RTL (`make port-tests-faults`, the
-faults in `tests/cases/port_faults/`), and shows the floorplan check failing when make is given
+faults in `tests/cases/port_faults/`; `tests/cases/faults.txt` names each
+fault of both fault targets with its test and the error it must give), and shows the floorplan check failing when make is given
 `MAX_ROUTING_LAYER=TopMetal1`, since the check reads the layer from the
 partition's flow configuration. A whole CI run took 23 minutes on clean clones at commits
 294538a and eee1f9b (`.ci/run` with an empty HOME and no other environment
