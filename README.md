@@ -594,9 +594,10 @@ minutes at commit fead448 and 50 minutes at commit 9732693, each held to
 four cores at the lowest priority beside the compact outline's flow and
 sign-off runs, and 32 minutes at commit 54d1fd0 held to four cores at
 the lowest priority beside run `channelizer_route_11`'s top flow, and 22
-minutes at commit 2b33a3a, beside that run's hand-over, and 29 minutes at
-commit 1894f0e, which adds the port tests, with no other run beside it; the
-commits after 1894f0e change only the README.
+minutes at commit 2b33a3a, beside that run's hand-over, and 29 and 31
+minutes at commits 1894f0e, which adds the port tests, and ad71603, which
+puts all fault runs of the patched bench on one table, each with no other
+run beside it; the commits after ad71603 change only the README.
 
 `make signoff` builds both levels to GDS through their ECO, runs the whole
 `signoff run` of the partition beside the top's build and then that of the
